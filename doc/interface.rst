@@ -1,0 +1,387 @@
+MINV slot interface
+===================
+
+You drive MINV from the DSP's decode stage over the issue port, or from the
+fabric over AHB-Lite. A command names a factor set, a weight set, a subcarrier
+count and a tag. MINV reads the factor set, writes the weight set, and reports
+completion on the completion port (issued commands) and in IRQ_STATUS (every
+command). Every input is registered at the port before it fans out, and every
+output comes from a register.
+
+Ports
+-----
+
+All times are relative to the rising edge of the port's clock. Port delays are
+budgets outside the block, counted from the mean clock arrival at the port
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - delay
+     - meaning
+   * - clk
+     - in
+     - 1
+     -
+     - N
+     -
+     - core clock, 800 MHz
+   * - hclk
+     - in
+     - 1
+     -
+     - N
+     -
+     - fabric clock, 400 MHz, asynchronous to clk
+   * - rst_n
+     - in
+     - 1
+     - async
+     - N
+     -
+     - core reset, active low
+   * - hresetn
+     - in
+     - 1
+     - async
+     - N
+     -
+     - fabric reset, active low
+   * - issue_valid
+     - in
+     - 1
+     - clk
+     - N
+     - 690 ps
+     - command request
+   * - issue_factor_bank
+     - in
+     - 1
+     - clk
+     - N
+     - 690 ps
+     - factor set to read (0 A, 1 B)
+   * - issue_weight_bank
+     - in
+     - 1
+     - clk
+     - N
+     - 690 ps
+     - weight set to write (0 A, 1 B)
+   * - issue_count
+     - in
+     - 6
+     - clk
+     - N
+     - 690 ps
+     - subcarriers minus one
+   * - issue_tag
+     - in
+     - 4
+     - clk
+     - N
+     - 690 ps
+     - returned on cmpl_tag
+   * - issue_ready
+     - out
+     - 1
+     - clk
+     - N
+     - 560 ps
+     - a command is taken where issue_valid and issue_ready are both high at an edge
+   * - cmpl_valid
+     - out
+     - 1
+     - clk
+     - N
+     - 560 ps
+     - one-cycle pulse when an issued command's last weight write is done
+   * - cmpl_tag
+     - out
+     - 4
+     - clk
+     - N
+     - 560 ps
+     - the command's tag, held until the next pulse
+   * - cmpl_status
+     - out
+     - 2
+     - clk
+     - N
+     - 560 ps
+     - bit 0: a result saturated in the tile; bit 1: a factor read met a QR write
+   * - qr_wr_en
+     - in
+     - 1
+     - clk
+     - N
+     - 500 ps
+     - QR write strobe
+   * - qr_wr_bank
+     - in
+     - 1
+     - clk
+     - N
+     - 500 ps
+     - factor set
+   * - qr_wr_addr
+     - in
+     - 8
+     - clk
+     - N
+     - 500 ps
+     - subcarrier in bits 7:2, word in bits 1:0 (0 Q-low, 1 Q-high, 2 R, 3 ignored)
+   * - qr_wr_data
+     - in
+     - 256
+     - clk
+     - N
+     - 500 ps
+     - word data
+   * - det_rd_en
+     - in
+     - 1
+     - clk
+     - S
+     - 500 ps
+     - detector read strobe
+   * - det_rd_bank
+     - in
+     - 1
+     - clk
+     - S
+     - 500 ps
+     - weight set
+   * - det_rd_addr
+     - in
+     - 7
+     - clk
+     - S
+     - 500 ps
+     - subcarrier in bits 6:1, half in bit 0 (0 W-low, 1 W-high)
+   * - det_rd_valid
+     - out
+     - 1
+     - clk
+     - S
+     - 560 ps
+     - read data valid
+   * - det_rd_data
+     - out
+     - 256
+     - clk
+     - S
+     - 560 ps
+     - read data, held until the next read
+   * - vec_in_valid, vec_in_data
+     - in
+     - 1, 512
+     - clk
+     - W
+     - 625 ps
+     - vector slot load bus from the west neighbour
+   * - vec_out_valid, vec_out_data
+     - out
+     - 1, 512
+     - clk
+     - E
+     - 625 ps
+     - the same bus, two cycles later, to the east neighbour
+   * - ahb_hsel, ahb_haddr[7:0], ahb_htrans[1:0], ahb_hwrite, ahb_hsize[2:0], ahb_hwdata[31:0], ahb_hready
+     - in
+     -
+     - hclk
+     - N
+     - 1.25 ns
+     - AHB-Lite slave inputs
+   * - ahb_hrdata[31:0], ahb_hreadyout, ahb_hresp
+     - out
+     -
+     - hclk
+     - N
+     - 1.25 ns
+     - AHB-Lite slave outputs
+   * - irq
+     - out
+     - 1
+     - hclk
+     - N
+     - 1.25 ns
+     - level interrupt
+   * - test_mode, scan_en, scan_in[15:0]
+     - in
+     -
+     - shift
+     - N
+     - 3 ns in shift
+     - scan control and chain inputs, held low in functional use
+   * - scan_out[15:0]
+     - out
+     - 16
+     - shift
+     - N
+     - 3 ns in shift
+     - chain outputs
+
+Data layout
+-----------
+
+A complex entry is 32 bits with the real part in the low half. The factor words
+and the weight halves hold their entries from bit 0 upwards:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - entries (bits 31:0 first)
+   * - Q-low (word 0)
+     - Q00, Q01, Q02, Q03, Q10, Q11, Q12, Q13
+   * - Q-high (word 1)
+     - Q20, Q21, Q22, Q23, Q30, Q31, Q32, Q33
+   * - R (word 2)
+     - r00, r11, r22, r33 (16 bits each, bits 63:0), then r01, r02, r03, r12, r13, r23 (32 bits each)
+   * - W-low (half 0)
+     - W00, W01, W02, W03, W10, W11, W12, W13
+   * - W-high (half 1)
+     - W20, W21, W22, W23, W30, W31, W32, W33
+
+Issue and completion
+--------------------
+
+A command is taken at a rising edge of clk where issue_valid and issue_ready
+are both high. The sequencer holds one running and two waiting commands.
+issue_ready is a register, so a command can be taken at the edge after the
+last one at which ready was computed. It is therefore high only while at least
+two of the three command entries are free, counting a command taken at the
+previous edge and an AHB start performed in the previous cycle, and the core
+is out of reset. You may hold issue_valid high for any number of cycles; every
+edge with both signals high takes one command.
+
+Commands run in the order in which they were taken. Subcarriers 0 to
+issue_count of the factor set are processed in order, one every II cycles, and
+the next command's first subcarrier follows the last one of the previous
+command without a gap, so back-to-back 64-subcarrier tiles complete every
+64 II cycles (1,344 with three lanes). cmpl_valid is high for one cycle, the
+cycle after the command's last weight write, with cmpl_tag and cmpl_status.
+Every command taken at the issue port gets exactly one cmpl_valid.
+
+Factor and weight buffers
+-------------------------
+
+A QR write sampled at an edge is written into its macro in the following
+cycle. Words with word field 3 are ignored. The factor set being read by a
+running command may be written by the QR slot, but ping-pong use of the two
+sets is the software's contract. Where a QR write and a factor read meet on
+one macro in one cycle, the write is performed, the read returns unspecified
+data, and STATUS.FACTOR_CONFLICT and the command's cmpl_status bit 1 are set.
+The schedule does not stall.
+
+A detector read sampled at edge n has det_rd_valid high and det_rd_data valid
+in the cycle that starts at edge n+2, so the detector samples the data at edge
+n+3. det_rd_data holds its value until the next read. Where a weight write and
+a detector read meet on one macro in one cycle, the write is performed, the
+detector gets unspecified data with det_rd_valid high, and
+STATUS.WEIGHT_CONFLICT is set. A weight write of a subcarrier takes one cycle,
+on both macros of the set.
+
+Pass-through
+------------
+
+vec_out_valid and vec_out_data follow vec_in_valid and vec_in_data two cycles
+later. The data registers load only with a valid beat, so vec_out_data holds
+the last valid beat's data while vec_out_valid is low.
+
+AHB-Lite registers
+------------------
+
+The bridge is an AHB-Lite slave with word registers at byte addresses 0x00 to
+0x10. A transfer is taken in the address phase where ahb_hsel, ahb_htrans[1]
+and ahb_hready are high. The data phase has wait states (ahb_hreadyout low)
+while the request crosses into the core domain and back, typically 6 to 8
+hclk cycles. A transfer whose ahb_hsize is not 2 (a word) gets an ERROR
+response and has no effect. An address from 0x14 to 0xFC reads as zero and
+ignores writes, with an OKAY response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - meaning
+   * - 0x00
+     - CTRL
+     - 0 START, 1 FACTOR_BANK, 2 WEIGHT_BANK, 13:8 COUNT, 19:16 TAG
+     - write; read gives bits 19:1 as last written and START as 0
+     - a write with START = 1 queues a command with these fields
+   * - 0x04
+     - STATUS
+     - 0 BUSY, 1 FACTOR_CONFLICT, 2 WEIGHT_CONFLICT, 3 START_OVERRUN, 4 SATURATED, 5 reserved
+     - BUSY read only; bits 1 to 4 sticky, write one to clear; bit 5 reads 0
+     - BUSY: a command is running or waiting
+   * - 0x08
+     - IRQ_STATUS
+     - 0 TILE_DONE
+     - sticky, write one to clear
+     - set when any command completes
+   * - 0x0C
+     - IRQ_ENABLE
+     - 0 TILE_DONE_EN, 1 reserved
+     - read and write; bit 1 reads 0
+     - irq is IRQ_STATUS.TILE_DONE and TILE_DONE_EN
+   * - 0x10
+     - ID
+     - 31:16 0x4D49, 15:8 revision (0x01), 7:0 LANES
+     - read only
+     - identifies the block
+
+A command started over AHB runs like an issued one but produces no cmpl_valid.
+An AHB start takes only a command entry that issue_ready has not promised, that
+is, it is queued only where, after the command in the issue port register and
+one more command for a high issue_ready, an entry is still free. An AHB start
+that finds no such entry is dropped and sets STATUS.START_OVERRUN. Where an
+issued command and an AHB start reach the queue in the same cycle, the issued
+one is queued first. Where a hardware event and a write of one to clear meet
+on a sticky bit in one cycle, the bit is set.
+
+irq is registered on hclk from the core interrupt level through a two-flop
+synchroniser, so it follows IRQ_STATUS and IRQ_ENABLE after two to three hclk
+cycles.
+
+Resets
+------
+
+rst_n and hresetn may be asserted at any time, each alone. The core domain is
+released on the second rising edge of clk after rst_n rises, and the fabric
+domain on the second rising edge of hclk after hresetn rises. Because the
+release is synchronised, it can come one edge later where the reset rises
+close to an edge.
+
+While the core domain is in reset, no port accepts a transfer: issue_ready is
+low, QR writes are ignored, det_rd_valid and vec_out_valid are low, detector
+reads and pass-through beats are dropped, and an AHB transfer gets an ERROR
+response. A core reset clears the queue and every tile in flight (no
+cmpl_valid follows for them), and all registers of minv_regs. The SRAM contents
+are kept. A transfer sampled at the first edge after the release is accepted.
+
+The bridge learns of a core reset from a core-domain flag that reset sets and
+that clears only once the core has seen the bridge's request low. While the
+flag is set the core performs no request, and the bridge answers ERROR and
+lowers its request. A transfer answered ERROR therefore has no effect,
+whatever the width and phase of the core reset. A transfer answered OKAY has
+taken effect; only a core reset that begins within three hclk cycles before
+the OKAY response, or later, can clear that effect again, as it clears all
+core state.
+
+A fabric reset alone leaves tiles running and the registers of minv_regs
+intact. ahb_hreadyout is high and ahb_hresp low during it, and irq is low. A
+register access that had already crossed into the core domain is completed
+there and its response is dropped. After the release the bridge waits, with
+ahb_hreadyout low on a new transfer, until the handshake is idle again.

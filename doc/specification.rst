@@ -1,0 +1,309 @@
+MINV slot specification
+=======================
+
+MINV is the triangular-inverse and MIMO weight slot of one DSP core. For each
+subcarrier it reads the 4x4 factors Q and R that the QR slot left in a factor
+buffer, forms X = R\ :sup:`-1` by back-substitution one column at a time,
+computes W = X Q\ :sup:`H`, and writes W into a weight buffer that the detector
+slot reads. A tile is 1 to 64 subcarriers. The block is one flat level named
+``minv`` (top module ``minv``) in ASAP7, clocked at 800 MHz at the SS corner
+(0.63 V, 100 C), with ten 64x256 single-port SRAMs.
+
+The ports, registers and the outcome of colliding requests are given in the
+interface description (doc/interface.rst). This document gives the arithmetic,
+the schedule, the clocking and the floorplan.
+
+Number formats
+--------------
+
+Every complex number is 32 bits, with the real part in bits 15:0 and the
+imaginary part in bits 31:16. Both parts are two's complement unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - value of one LSB
+   * - R diagonal r\ :sub:`ii`
+     - unsigned 16 bits, real
+     - 1
+   * - R off-diagonal r\ :sub:`ij`, i < j
+     - signed 16-bit I/Q
+     - 1
+   * - Q entries
+     - signed 16-bit I/Q (Q1.15)
+     - 2\ :sup:`-15`
+   * - X = R\ :sup:`-1` and W
+     - signed 16-bit I/Q
+     - 2\ :sup:`-23`
+   * - reciprocal d\ :sub:`j` = 1/r\ :sub:`jj`
+     - mantissa y (unsigned 16 bits, 1.15) and shift z (4 bits)
+     - d = y 2\ :sup:`z-31`
+
+Because X and W carry no exponent, no 16-bit format holds every legal R. The
+formats are sized for the well-conditioned region:
+
+- every diagonal entry has a one in bits 15 to 10 (1024 <= r\ :sub:`ii` <= 65535);
+- every off-diagonal entry satisfies \|Re r\ :sub:`ij`\| <= r\ :sub:`ii`/2 and
+  \|Im r\ :sub:`ij`\| <= r\ :sub:`ii`/2;
+- the rows of Q have a norm of at most 1.
+
+Inside the region no result saturates, every x\ :sub:`jj` keeps at least 8
+significant bits (its code is at least 128), every element of X is within 16 LSB
+of the exact inverse and every element of W within 80 LSB of the exact product
+of that inverse with Q\ :sup:`H`. Outside the region each part of a result is
+saturated to the range -32768 to 32767. For example R = 32768 I gives
+x\ :sub:`jj` = 256 and, with Q = 32767 I, W\ :sub:`ii` = 255; the chain matrix
+with r\ :sub:`jj` = 1024 and r\ :sub:`i,i+1` = 32767 (1 + j) saturates
+x\ :sub:`03`.
+
+Reciprocal
+----------
+
+The reciprocal unit forms one d\ :sub:`j` a cycle with a seed table and one
+Newton step, all in integer arithmetic:
+
+#. r = r\ :sub:`jj`, or 1 where r\ :sub:`jj` is 0. z is the number of leading
+   zeros of r in 16 bits, and m = r << z, so bit 15 of m is one.
+#. The seed is y0 = SEED[m[14:9]], where
+   SEED[k] = min(65535, floor(2\ :sup:`21` / (64 + k + 0.5) + 0.5)) for k = 0..63.
+#. p = m y0 (32 bits) and e = (2\ :sup:`32` - p) >> 15.
+#. y1 = (y0 e) >> 16, limited to the range 32768 to 65535. The mantissa is y = y1.
+#. The diagonal element of X is x\ :sub:`jj` = y >> (8 - z) for z <= 7 and
+   32767 for z >= 8, with a zero imaginary part. It is truncated in both
+   revisions.
+
+Lane arithmetic
+---------------
+
+A lane multiplies two complex operands A and B, where B may be conjugated, and
+accumulates the products of one element in full precision:
+
+- product P = A B (or A conj(B)), each part exact in 33 bits;
+- accumulator S = sum of the element's products, or minus that sum for an
+  element of X, exact in 36 bits;
+- scaled value q = S y, exact in 52 bits, where y is the mantissa of d\ :sub:`i`
+  for an element x\ :sub:`ij` of X, and 32768 for an element of W;
+- shift s = 31 - z\ :sub:`i` for an element of X and 30 for an element of W;
+- truncated value t = floor(q / 2\ :sup:`s`) (an arithmetic shift right), with
+  the guard bit g = bit s-1 of q and the sticky bit k = OR of bits s-2 to 0;
+- result = t saturated to 16 bits, separately for each part.
+
+The base revision truncates. The ECO 1 revision rounds half to even: the
+result is t + 1 before saturation where g = 1 and either k = 1 or bit 0 of t is
+one. The guard and sticky bits exist in the base as registers (see ECO
+provisions).
+
+An element of X is x\ :sub:`ij` = -d\ :sub:`i` (r\ :sub:`i,i+1` x\ :sub:`i+1,j` +
+... + r\ :sub:`ij` x\ :sub:`jj`) for i < j, with A = r\ :sub:`ik` and
+B = x\ :sub:`kj`. An element of W is W\ :sub:`ij` = sum over k >= i of
+X\ :sub:`ik` conj(Q\ :sub:`jk`), with A = X\ :sub:`ik` and B = Q\ :sub:`jk`
+conjugated. Accumulation is exact, so the results do not depend on the order
+of the terms or on the number of lanes. The reference model (model/minv_model.py)
+is bit-exact with the RTL and has a switch between truncation and
+round-half-to-even.
+
+Lane pipeline
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - L0
+     - the crossbar selects A and B into the lane's operand registers
+   * - L1, L2
+     - complex multiply: four partial products, then the two sums
+   * - L3
+     - accumulate, negated for X; the reciprocal of the row is read from the register file
+   * - L4
+     - multiply by the mantissa
+   * - L5
+     - shift by s, and register the guard and sticky bits
+   * - L6
+     - truncate and saturate into the result register
+   * - L7
+     - write into the operand register file or the weight writer
+
+The L6 result is also bypassed to L0, so a term can take an element in the
+cycle in which it is written.
+
+Schedule
+--------
+
+The sequencer runs a static modulo schedule. A new subcarrier starts every II
+cycles, and the schedule table for each lane count gives the operation of every
+lane in every phase of II cycles. Each of the 50 products (10 for X, 40 for W)
+takes one lane slot. The terms of one element run in one lane in consecutive
+cycles, and the last of them is the one that uses the element of the row below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - II (cycles per subcarrier)
+     - 64-subcarrier tile (cycles)
+   * - 2
+     - 32
+     - 2048
+   * - 3
+     - 21
+     - 1344
+   * - 4
+     - 16
+     - 1024
+   * - 5
+     - 13
+     - 832
+
+The schedule is generated by model/schedule.py, which writes
+rtl/minv_schedule_pkg.sv and checks every table. Times below count in core
+cycles from offset 0, the cycle in which the subcarrier's R word is read from
+its factor macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - event
+   * - 0
+     - R word read (macro enabled)
+   * - 2
+     - R read register valid, R copied into the register file
+   * - 2 to 5
+     - reciprocal unit takes r\ :sub:`33`, r\ :sub:`22`, r\ :sub:`11`, r\ :sub:`00`
+   * - 6 to 9
+     - x\ :sub:`33` ... x\ :sub:`00` and d\ :sub:`3` ... d\ :sub:`0` readable in the register file
+   * - from the table
+     - lane terms, the Q words' read and the weight write
+
+Fixed latencies
+---------------
+
+Two latencies are fixed in both revisions, because the compiler schedules
+against them:
+
+- An element of X to its use in the next row, counted from the L0 cycle of the
+  term that completes the element to the L0 cycle of the term that takes it:
+  at most 9 cycles. By the lane pipeline it is 7 where the use follows at once.
+- The first factor-buffer read of a subcarrier to the last weight-buffer write
+  of that subcarrier: at most 44 cycles.
+
+The schedule check (``make schedule``) measures both, exactly so, for every
+element and subcarrier of a tile with overlapping subcarriers, reports
+resource conflicts, and fails above 9 or 44 cycles.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - use
+   * - clk
+     - clk
+     - 1.25 ns (800 MHz)
+     - everything except the AHB front end
+   * - hclk
+     - hclk
+     - 2.5 ns (400 MHz), asynchronous to clk
+     - the AHB bridge and the irq output register
+   * - shift
+     - clk and hclk
+     - 10 ns (100 MHz)
+     - scan shift, both clocks driven by the tester
+
+The modes are ``func`` and ``shift``, constrained by constraints/func.sdc and
+constraints/shift.sdc. Setup uncertainty is 3% of each period and hold
+uncertainty 8 ps.
+
+rst_n resets the core domain and hresetn the fabric domain. Each passes through
+a reset synchroniser (asynchronous assertion, release on the second rising edge
+of its clock), and every other register with a reset uses it synchronously,
+because no ASAP7 scan flop has an asynchronous reset. The clock must therefore
+run during reset. Datapath registers have no reset. In test mode the raw reset
+reaches the registers. What each reset does alone is stated in the interface
+description.
+
+The crossings are the two resets, the bridge's request and acknowledge
+(four-phase, each through a two-flop synchroniser), the request and response
+words that these qualify, the core-reset flag into hclk, and the interrupt
+level into hclk.
+
+Clock gating is coarse: each lane, each pass-through stage on its valid, the Q
+and R read registers and each register-file bank have a ``minv_clock_gate``.
+The STATUS and interrupt registers are on an ungated core clock leaf, because
+hardware events set them at any time. Every clock gate's test enable is
+scan_en.
+
+Scan
+----
+
+Every flop except the synchronisers is scanned, in 16 chains
+(scan_in[15:0], scan_out[15:0], scan_en, test_mode), stitched by location after
+placement. A chain stays within one clock domain. test_mode bypasses the reset
+synchronisers and holds the macros' chip enables low. The RTL has the scan
+ports, with scan_out driven low, so the netlist and the RTL have the same ports.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - contents
+   * - minv
+     - top, port registers and wiring
+   * - minv_factor_buffer
+     - six SRAMs (sets A and B, each Q-low, Q-high, R), QR write port, set-select read mux, read registers
+   * - minv_reciprocal
+     - leading-zero normalise, seed table, one Newton step, one reciprocal a cycle
+   * - minv_operand_rf
+     - R, X and reciprocals of the subcarriers in flight, and the crossbar
+   * - minv_lane
+     - one complex MAC lane (LANES instances)
+   * - minv_weight_writer
+     - gathers the 16 elements of W and writes 512 bits into one weight set
+   * - minv_weight_buffer
+     - four SRAMs (sets A and B, each W-low and W-high), detector read port
+   * - minv_sequencer
+     - command queue, schedule table, tile counters, completion
+   * - minv_regs
+     - AHB register file in the core clock domain
+   * - minv_ahb_bridge
+     - AHB-Lite slave on hclk, request and response handshake into the core domain
+   * - minv_passthrough
+     - two flop stages for the vector slot's load bus
+   * - wrappers
+     - minv_sram_64x256 (fakeram7_64x256), minv_clock_gate (ICG cell), minv_sync, minv_reset_sync
+
+ECO provisions
+--------------
+
+ECO 1 puts round-half-to-even on each lane's scale output in L6, which is on the
+recursion loop, without a new stage. The base therefore keeps, at L5, a guard
+and a sticky register for each of the I and Q outputs of every lane (4 x LANES
+flops). They have no load in the base, and synthesis keeps them because the
+ECO patch must use exactly them; without them the ECO would rebuild the low
+product bits in L4 and L5 at several hundred cells. They are scanned.
+
+L6 holds only truncation and saturation, and every L6 result register keeps a
+setup slack reserve at the slow corner. The reserve is the delay of the ECO's
+L6 logic (incrementer with carry-in, sum and re-saturation) synthesised alone at
+SS with 5% OCV, plus 5%, and is at least 350 ps.
+
+ECO 2 adds a sticky ill-conditioned bit in STATUS bit 5 (set when bits 15 to 10
+of a diagonal entry at the reciprocal unit's input are all zero, cleared by
+writing one to it), its enable in IRQ_ENABLE bit 1, and an OR into the core
+interrupt level. Both bits read as zero in the base. Both new flops sit on the
+ungated STATUS leaf of minv_regs and join an existing core scan chain.
+
+Spare cells are placed near each lane's L6 logic and near minv_regs after
+global placement. In both ECOs the macro placement, the pins and the clock tree
+are frozen, and at most 1% of the instances are added or moved.
