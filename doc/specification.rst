@@ -54,7 +54,8 @@ significant bits (its code is at least 128), every element of X is within 16 LSB
 of the exact inverse and every element of W within 80 LSB of the exact product
 of that inverse with Q\ :sup:`H`. Outside the region each part of a result is
 saturated to the range -32768 to 32767. For example R = 32768 I gives
-x\ :sub:`jj` = 256 and, with Q = 32767 I, W\ :sub:`ii` = 255; the chain matrix
+x\ :sub:`jj` = 255 (the mantissa of 1/32768 is limited to 65535) and, with
+Q = 32767 I, W\ :sub:`ii` = 254; the chain matrix
 with r\ :sub:`jj` = 1024 and r\ :sub:`i,i+1` = 32767 (1 + j) saturates
 x\ :sub:`03`.
 
@@ -67,7 +68,7 @@ Newton step, all in integer arithmetic:
 #. r = r\ :sub:`jj`, or 1 where r\ :sub:`jj` is 0. z is the number of leading
    zeros of r in 16 bits, and m = r << z, so bit 15 of m is one.
 #. The seed is y0 = SEED[m[14:9]], where
-   SEED[k] = min(65535, floor(2\ :sup:`21` / (64 + k + 0.5) + 0.5)) for k = 0..63.
+   SEED[k] = min(65535, floor(2\ :sup:`22` / (64 + k + 0.5) + 0.5)) for k = 0..63.
 #. p = m y0 (32 bits) and e = (2\ :sup:`32` - p) >> 15.
 #. y1 = (y0 e) >> 16, limited to the range 32768 to 65535. The mantissa is y = y1.
 #. The diagonal element of X is x\ :sub:`jj` = y >> (8 - z) for z <= 7 and
@@ -88,7 +89,9 @@ accumulates the products of one element in full precision:
 - shift s = 31 - z\ :sub:`i` for an element of X and 30 for an element of W;
 - truncated value t = floor(q / 2\ :sup:`s`) (an arithmetic shift right), with
   the guard bit g = bit s-1 of q and the sticky bit k = OR of bits s-2 to 0;
-- result = t saturated to 16 bits, separately for each part.
+- result = t saturated to 16 bits, separately for each part. A lane result
+  that saturates sets the tile's saturation flag. The reciprocal unit's limit
+  of x\ :sub:`jj` at 32767 does not.
 
 The base revision truncates. The ECO 1 revision rounds half to even: the
 result is t + 1 before saturation where g = 1 and either k = 1 or bit 0 of t is
