@@ -28,17 +28,28 @@
   "bench": {
     "top": "minv_tb",
     "files": ["tb/minv_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=short",
+      "+test=random",
+      "+test=registers +hclk_ppm=7000",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=queue",
+      "+test=conflicts",
+      "+test=passthrough",
+      "+test=detector"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/minv_model.py",
   "macros": ["fakeram7_64x256"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_tile_cycles", "claimed": 1344},
   "lineage": {"kind": "own", "documents": ["A Scalable and Compact Systolic Architecture for Linear Solvers"]}
 }

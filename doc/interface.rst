@@ -303,8 +303,8 @@ AHB-Lite registers
 The bridge is an AHB-Lite slave with word registers at byte addresses 0x00 to
 0x10. A transfer is taken in the address phase where ahb_hsel, ahb_htrans[1]
 and ahb_hready are high. The data phase has wait states (ahb_hreadyout low)
-while the request crosses into the core domain and back, typically 6 to 8
-hclk cycles. A transfer whose ahb_hsize is not 2 (a word) gets an ERROR
+while the request crosses into the core domain and back, 11 hclk cycles for an
+access with both clocks at their nominal periods. A transfer whose ahb_hsize is not 2 (a word) gets an ERROR
 response and has no effect. An address from 0x14 to 0xFC reads as zero and
 ignores writes, with an OKAY response.
 
@@ -371,17 +371,24 @@ response. A core reset clears the queue and every tile in flight (no
 cmpl_valid follows for them), and all registers of minv_regs. The SRAM contents
 are kept. A transfer sampled at the first edge after the release is accepted.
 
-The bridge learns of a core reset from a core-domain flag that reset sets and
-that clears only once the core has seen the bridge's request low. While the
-flag is set the core performs no request, and the bridge answers ERROR and
-lowers its request. A transfer answered ERROR therefore has no effect,
+The bridge learns of a core reset from a core-domain flag that reset sets. The
+flag stays set for eight clk cycles after the release, and after that until the
+core has seen the bridge's request low, so every flag pulse is long enough for
+the bridge's synchroniser to see it. While the flag is set the core performs no
+request. While the bridge sees the flag it lowers its request and answers the
+transfer in progress with ERROR. A transfer that starts while the bridge sees
+the flag waits up to 16 hclk cycles for it to clear, and then proceeds, or gets
+ERROR if the flag is still set.
+A transfer answered ERROR therefore has no effect,
 whatever the width and phase of the core reset. A transfer answered OKAY has
 taken effect; only a core reset that begins within three hclk cycles before
 the OKAY response, or later, can clear that effect again, as it clears all
 core state.
 
 A fabric reset alone leaves tiles running and the registers of minv_regs
-intact. ahb_hreadyout is high and ahb_hresp low during it, and irq is low. A
-register access that had already crossed into the core domain is completed
-there and its response is dropped. After the release the bridge waits, with
-ahb_hreadyout low on a new transfer, until the handshake is idle again.
+intact. From the first hclk edge of the reset on, ahb_hreadyout is high,
+ahb_hresp low and irq low. A register access that had already crossed into the
+core domain is completed there and its response is dropped. After the release
+the bridge waits, with ahb_hreadyout low on a new transfer, until the handshake
+is idle again and for seven more hclk cycles, so that an acknowledgement still
+on its way is not taken for the new request.
