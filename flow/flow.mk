@@ -1,0 +1,103 @@
+# Layout stages
+
+export FLOW_HOME ?= /opt/orfs/flow
+PNR_DIR ?= build/pnr
+PNR_NETLIST ?= build/synth/minv.v
+PNR_SDC ?= constraints/func.sdc
+PNR_IMAGE ?= doc/images/placement.png
+PNR_IMAGE_RESOLUTION ?= 0.15
+FLOW_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
+
+.PHONY: floorplan scan_swap place_global scan_stitch place route_trial picture check_floorplan check_floorplan_bad FORCE
+
+FORCE:
+
+# Record the content of a stage's inputs, so that only a change of content runs it again
+define content_stamp
+$(PNR_DIR)/stamps/$(1).sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) | cmp -s - $$@ || sha256sum $(2) > $$@
+endef
+
+# Run one stage script and record its time
+define run_stage
+	@mkdir -p $(PNR_DIR)/reports
+	@rm -f $(PNR_DIR)/$(1).odb $(PNR_DIR)/$(1).def
+	@echo "$(1): log in $(PNR_DIR)/$(1).log"
+	@start=$$(date +%s); \
+	  FLOW_BUILD=$(PNR_DIR) FLOW_NETLIST=$(PNR_NETLIST) FLOW_SDC=$(PNR_SDC) FLOW_RTL="$(FLOW_RTL)" \
+	  $(PNR_RUN) flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 || { tail -n 30 $(PNR_DIR)/$(1).log; exit 1; }; \
+	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(PNR_DIR)/reports/$(1).time
+endef
+
+$(eval $(call content_stamp,floorplan,$(PNR_NETLIST) $(PNR_SDC) flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,scan_swap,flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_RTL)))
+$(eval $(call content_stamp,place_global,flow/place_global.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,scan_stitch,flow/scan_stitch.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,place,flow/place.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,route_trial,flow/route_trial.tcl $(FLOW_COMMON)))
+
+# Floorplan: outline, macros, pins, taps and grid
+floorplan: $(PNR_DIR)/floorplan.odb
+
+$(PNR_DIR)/floorplan.odb $(PNR_DIR)/floorplan.def &: $(PNR_DIR)/stamps/floorplan.sha256
+	$(call run_stage,floorplan)
+	@cat $(PNR_DIR)/reports/floorplan.txt
+
+# Scan flop swap
+scan_swap: $(PNR_DIR)/scan_swap.odb
+
+$(PNR_DIR)/scan_swap.odb $(PNR_DIR)/scan_swap.def &: $(PNR_DIR)/floorplan.odb $(PNR_DIR)/stamps/scan_swap.sha256
+	$(call run_stage,scan_swap)
+	@grep '^scan swap:' $(PNR_DIR)/scan_swap.log
+
+# Global placement
+place_global: $(PNR_DIR)/place_global.def
+
+$(PNR_DIR)/place_global.odb $(PNR_DIR)/place_global.def &: $(PNR_DIR)/scan_swap.odb $(PNR_DIR)/stamps/place_global.sha256
+	$(call run_stage,place_global)
+
+# Scan chains stitched by location
+scan_stitch: $(PNR_DIR)/scan_stitch.odb
+
+$(PNR_DIR)/scan_stitch.odb $(PNR_DIR)/chains.txt &: $(PNR_DIR)/place_global.odb $(PNR_DIR)/stamps/scan_stitch.sha256
+	$(call run_stage,scan_stitch)
+	@grep '^scan stitch:' $(PNR_DIR)/scan_stitch.log
+
+# Detailed placement and timing repair, then a trial global route
+place: $(PNR_DIR)/place.def $(PNR_DIR)/reports/route_trial.txt
+
+$(PNR_DIR)/place.odb $(PNR_DIR)/place.def &: $(PNR_DIR)/scan_stitch.odb $(PNR_DIR)/stamps/place.sha256
+	$(call run_stage,place)
+	@head -n 1 $(PNR_DIR)/reports/place.txt
+
+route_trial: $(PNR_DIR)/reports/route_trial.txt
+
+$(PNR_DIR)/reports/route_trial.txt: $(PNR_DIR)/place.odb $(PNR_DIR)/stamps/route_trial.sha256
+	$(call run_stage,route_trial)
+
+# Layout picture
+picture: $(PNR_IMAGE)
+
+$(PNR_IMAGE): $(PNR_DIR)/place.def flow/picture.tcl flow/settings.tcl
+	@mkdir -p $(@D) $(PNR_DIR)/reports
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(PNR_DIR)/place.def FLOW_IMAGE=$(PNR_DIR)/reports/placement.png \
+	  FLOW_RESOLUTION=$(PNR_IMAGE_RESOLUTION) openroad -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 || \
+	  { tail -n 20 $(PNR_DIR)/picture.log; exit 1; }
+	convert $(PNR_DIR)/reports/placement.png -resize 50% -colors 32 $@
+	@ls -l $@
+
+# Floorplan and scan check, and its failure on a bad layout
+check_floorplan: $(PNR_DIR)/place.def $(PNR_DIR)/scan_swap.def $(PNR_DIR)/chains.txt
+	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/place.def \
+	  --floorplan-def $(PNR_DIR)/scan_swap.def --chains $(PNR_DIR)/chains.txt
+
+check_floorplan_bad:
+	@mkdir -p $(PNR_DIR)
+	@$(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def > $(PNR_DIR)/check_floorplan_bad.log 2>&1; \
+	  status=$$?; cat $(PNR_DIR)/check_floorplan_bad.log; \
+	  test $$status = 1 && grep -q '^FAIL macro orientation' $(PNR_DIR)/check_floorplan_bad.log && \
+	  grep -q '^FAIL pin sides' $(PNR_DIR)/check_floorplan_bad.log && \
+	  echo "check_floorplan_bad: the check fails on the turned macro and the misplaced pin" || \
+	  { echo "check_floorplan_bad: the check did not fail as it should"; exit 1; }

@@ -1,0 +1,85 @@
+# Layout settings by stage
+
+# Design and kit
+set design minv
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner SS
+set vts {R L SL}
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set macro_master fakeram7_64x256
+set macro_lef $platform/lef/$macro_master.lef
+set macro_lib $platform/lib/NLDM/$macro_master.lib
+set site asap7sc7p5t
+set thread_count 8
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# Floorplan: outline
+set utilisation 0.46
+set aspect 1.6
+set core_margin 2.16
+set north_strip 14.04
+set middle_band_min 30.0
+
+# Floorplan: macros
+# Each band names its macros by a pattern on the instance path, whose
+# group is the generate index, and lists word and set by index.
+set macro_bands {
+  factor {factor.*g_macro\[(\d+)\]} {q_low a q_high a r a q_low b q_high b r b}
+  weight {weight.*g_macro\[(\d+)\]} {w_low a w_high a w_low b w_high b}
+}
+set channel_width 16.0
+set weight_gap 20.0
+set macro_halo 2.0
+
+# Floorplan: pins
+set pin_length 0.2
+set north_layers {M5 M7}
+set south_layers {M5 M7}
+set west_layers {M4 M6}
+set east_layers {M4 M6}
+set vec_weight_bits 256
+
+# Floorplan: taps and grid
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_row_min 14.0
+set signal_layers M2-M7
+set clock_layers M4-M7
+set grid_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set grid_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+# The M8 straps lie in the space between M6 strap pairs, so that the stacked
+# vias from M5 meet no M6 strap of the other net.
+set grid_m8 {width 1.6 spacing 3.8 pitch 21.6 offset 2.75}
+set grid_m9 {width 1.6 spacing 3.8 pitch 21.6 offset 2.75}
+set cut_pitch_m5_m8 {0.078 0.078}
+set cut_pitch_m8_m9 {0.114 0.114}
+# The platform gives M8 and M9 no resistance, which stops the grid analysis.
+set rc_m8 8.4e-3
+set rc_m9 8.9e-3
+
+# Scan
+set scan_chains 16
+set scan_flops {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+  DFFHQx4 SDFHx4
+  DFFLQx4 SDFLx4
+}
+set sync_modules {minv_sync minv_reset_sync}
+set scan_inverter INVx1
+
+# Placement and repair
+set place_density 0.60
+set wns_target -62.0
+set scan_enable_fanout 128
+# M6 and M7 keep more of their capacity, as no cell pin and few vias reach them
+# and M6 alone carries the wires across the macro bands.
+set route_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.15 M7 0.15}
+set crossing_length 2.0
+
+# Picture: registers of these units in the highlight colours
+set picture_units {g_lane operand_rf factor_buffer weight_buffer weight_writer passthrough sequencer reciprocal}

@@ -1,0 +1,608 @@
+#!/usr/bin/env python3
+# Floorplan and scan check of a placed layout
+import argparse
+import json
+import os
+import re
+import sys
+import tomllib
+
+DIRECTIONS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
+              "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
+EDGE_NAMES = {"N": "north", "S": "south", "W": "west", "E": "east"}
+TOLERANCE = 0.01
+
+
+class CheckError(Exception):
+    pass
+
+
+# Read settings written as Tcl set commands
+def tcl_words(text):
+    words, depth, current = [], 0, ""
+    for char in text:
+        if char == "{":
+            if depth:
+                current += char
+            depth += 1
+        elif char == "}":
+            depth -= 1
+            if depth:
+                current += char
+        elif char.isspace() and depth == 0:
+            if current:
+                words.append(current)
+            current = ""
+        else:
+            current += char
+    if current:
+        words.append(current)
+    return words
+
+
+def read_settings(path):
+    settings, pending = {}, ""
+    with open(path) as source:
+        for line in source:
+            if not pending and (line.startswith("#") or not line.strip()):
+                continue
+            pending += line
+            if pending.count("{") > pending.count("}"):
+                continue
+            words = tcl_words(pending.strip())
+            pending = ""
+            if len(words) == 3 and words[0] == "set":
+                settings[words[1]] = words[2]
+    return settings
+
+
+def number(settings, name):
+    return float(settings[name])
+
+
+# Read sizes, pins and obstructions from the LEF
+def read_lef(paths):
+    masters, current, pin, in_obs, obs_layer = {}, None, None, False, None
+    for path in paths:
+        with open(path) as source:
+            for raw in source:
+                words = raw.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    current = masters.setdefault(words[1], {"pins": {}, "obs": [], "class": ""})
+                elif current is None:
+                    continue
+                elif words[0] == "CLASS" and pin is None and not in_obs:
+                    current["class"] = " ".join(words[1:]).rstrip(" ;")
+                elif words[0] == "SIZE":
+                    current["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN":
+                    pin = current["pins"].setdefault(words[1], {"rects": []})
+                elif words[0] == "DIRECTION" and pin is not None:
+                    pin["direction"] = words[1]
+                elif words[0] == "USE" and pin is not None:
+                    pin["use"] = words[1]
+                elif words[0] == "OBS":
+                    in_obs = True
+                elif words[0] == "LAYER":
+                    obs_layer = words[1]
+                elif words[0] == "RECT" and (pin is not None or in_obs):
+                    rect = tuple(float(value) for value in words[1:5])
+                    if in_obs:
+                        current["obs"].append((obs_layer, rect))
+                    else:
+                        pin["rects"].append((obs_layer, rect))
+                elif words[0] == "END":
+                    if pin is not None and len(words) > 1:
+                        pin = None
+                    elif in_obs:
+                        in_obs = False
+                    elif len(words) > 1 and words[1] in masters:
+                        current = None
+    return masters
+
+
+# Read the outline, rows, components, pins and nets of a DEF
+def read_def(path):
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "routed_layers": set()}
+    with open(path) as source:
+        text = source.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    scale = 1.0 / units
+    die = [int(value) * scale for value in re.search(
+        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    design["die"] = die
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, _, count_x, count_y, step_x, step_y = match.groups()
+        design["rows"].append((int(x) * scale, int(y) * scale, int(count_x), int(step_x) * scale))
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    for statement in section.group(1).split(";"):
+        words = statement.split()
+        if len(words) < 3 or words[0] != "-":
+            continue
+        name = words[1].replace("\\", "")
+        component = {"master": words[2], "placed": False}
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                component["placed"] = True
+                component["status"] = word
+                component["location"] = (int(words[index + 2]) * scale, int(words[index + 3]) * scale)
+                component["orient"] = words[index + 5]
+        design["components"][name] = component
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
+    for statement in section.group(1).split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        pin = {"shapes": [], "special": "SPECIAL" in words}
+        for index, word in enumerate(words):
+            if word == "DIRECTION":
+                pin["direction"] = words[index + 1]
+            if word == "LAYER":
+                rect = [int(words[index + k]) * scale for k in (3, 4, 7, 8)]
+                pin["shapes"].append((words[index + 1], rect))
+            elif word in ("PLACED", "FIXED", "FIRM"):
+                pin["location"] = (int(words[index + 2]) * scale, int(words[index + 3]) * scale)
+                pin["orient"] = words[index + 5]
+        design["pins"][words[1]] = pin
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if section:
+        for statement in section.group(1).split(";"):
+            words = statement.split()
+            if len(words) < 2 or words[0] != "-":
+                continue
+            connections = [(a.replace("\\", ""), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", statement)]
+            design["nets"][words[1]] = connections
+            for layer in re.findall(r"(?:ROUTED|NEW) (M\d+)", statement):
+                design["routed_layers"].add(layer)
+    return design
+
+
+def placed_box(component, masters):
+    width, height = masters[component["master"]]["size"]
+    if DIRECTIONS[component["orient"]] in ("R90", "R270", "MXR90", "MYR90"):
+        width, height = height, width
+    x, y = component["location"]
+    return (x, y, x + width, y + height)
+
+
+def transform(rect, component, masters):
+    # Turn a rectangle of the master into the placed frame
+    width, height = masters[component["master"]]["size"]
+    x1, y1, x2, y2 = rect
+    orient = DIRECTIONS[component["orient"]]
+    points = [(x1, y1), (x2, y2)]
+    if orient == "R0":
+        moved = points
+    elif orient == "MY":
+        moved = [(width - x, y) for x, y in points]
+    elif orient == "MX":
+        moved = [(x, height - y) for x, y in points]
+    elif orient == "R180":
+        moved = [(width - x, height - y) for x, y in points]
+    elif orient == "R90":
+        moved = [(height - y, x) for x, y in points]
+    elif orient == "R270":
+        moved = [(y, width - x) for x, y in points]
+    elif orient == "MXR90":
+        moved = [(y, x) for x, y in points]
+    else:
+        moved = [(height - y, width - x) for x, y in points]
+    ox, oy = component["location"]
+    xs = [x + ox for x, _ in moved]
+    ys = [y + oy for _, y in moved]
+    return (min(xs), min(ys), max(xs), max(ys))
+
+
+def pin_side(component, masters):
+    # Side of the placed macro that holds its signal pins
+    rects = [transform(rect, component, masters)
+             for pin in masters[component["master"]]["pins"].values()
+             if pin.get("use", "SIGNAL") == "SIGNAL"
+             for _, rect in pin["rects"]]
+    box = placed_box(component, masters)
+    sides = {"west": abs(min(r[0] for r in rects) - box[0]) < TOLERANCE and max(r[2] for r in rects) - box[0] < 1.0,
+             "east": abs(max(r[2] for r in rects) - box[2]) < TOLERANCE and box[2] - min(r[0] for r in rects) < 1.0,
+             "south": abs(min(r[1] for r in rects) - box[1]) < TOLERANCE and max(r[3] for r in rects) - box[1] < 1.0,
+             "north": abs(max(r[3] for r in rects) - box[3]) < TOLERANCE and box[3] - min(r[1] for r in rects) < 1.0}
+    found = [side for side, holds in sides.items() if holds]
+    return found[0] if len(found) == 1 else "mixed"
+
+
+def overlaps(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+# Read the edge of each port from the interface table
+def read_interface(path):
+    with open(path) as source:
+        text = source.read()
+    table = text.split("Ports\n-----", 1)[1].split("\nData layout", 1)[0]
+    edges = {}
+    for row in re.split(r"\n   \* - ", table)[2:]:
+        fields = [field.strip() for field in re.split(r"\n     - ?", row)]
+        names, edge = fields[0], fields[4]
+        for name in names.split(","):
+            edges[re.sub(r"\[.*\]", "", name.strip())] = edge
+    return edges
+
+
+# Find the synchroniser instances of the RTL
+def synchroniser_names(design_json, modules):
+    with open(design_json) as source:
+        files = json.load(source)["files"]
+    names = set()
+    for path in files:
+        if not os.path.exists(path):
+            continue
+        with open(path) as source:
+            text = source.read()
+        for module in modules:
+            names.update(re.findall(r"\b%s\s*(?:#\s*\([^;]*?\)\s*)?(\w+)\s*\(" % module, text))
+    return names
+
+
+class Checker:
+    def __init__(self):
+        self.failures = 0
+
+    def run(self, name, check):
+        try:
+            detail = check()
+            print(f"PASS {name}: {detail}")
+        except CheckError as error:
+            self.failures += 1
+            print(f"FAIL {name}: {error}")
+        except (KeyError, ValueError, IndexError, OSError, StopIteration) as error:
+            self.failures += 1
+            print(f"FAIL {name}: cannot be checked ({type(error).__name__}: {error})")
+        sys.stdout.flush()
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check a placed layout against the floorplan and scan targets.")
+    parser.add_argument("--def", dest="def_path", required=True, help="placed layout")
+    parser.add_argument("--floorplan-def", help="layout after the scan swap, for the utilisation")
+    parser.add_argument("--chains", help="chain order written by the stitch")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--interface", default="doc/interface.rst")
+    parser.add_argument("--limits", default="signoff/minv.limits.toml")
+    parser.add_argument("--design", default="design.json")
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    platform = settings["platform"].replace("$::env(FLOW_HOME)", os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    lef_paths = [f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in tcl_words(settings["vts"])]
+    lef_paths.append(f"{platform}/lef/{settings['macro_master']}.lef")
+    print(f"check_floorplan: {args.def_path}")
+    masters = read_lef(lef_paths)
+    design = read_def(args.def_path)
+    macro_master = settings["macro_master"]
+    macros = {name: c for name, c in design["components"].items() if c["master"] == macro_master}
+    cells = {name: c for name, c in design["components"].items()
+             if c["master"] != macro_master and not masters[c["master"]]["class"].startswith(("CORE WELLTAP", "ENDCAP"))}
+    rows = design["rows"]
+    core = (min(r[0] for r in rows), min(r[1] for r in rows),
+            max(r[0] + r[2] * r[3] for r in rows), max(r[1] for r in rows) + masters_row_height(masters))
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    halo = number(settings, "macro_halo")
+    channel = number(settings, "channel_width")
+    macro_width, macro_height = masters[macro_master]["size"]
+    boxes = {name: placed_box(c, masters) for name, c in macros.items()}
+    checker = Checker()
+    print(f"core {core_width:.3f} x {core_height:.3f} um, {len(macros)} macros, {len(cells)} cells")
+
+    def utilisation():
+        if args.floorplan_def is None:
+            raise CheckError("no layout of the floorplan given (--floorplan-def)")
+        floorplan = read_def(args.floorplan_def)
+        area = 0.0
+        for component in floorplan["components"].values():
+            if masters[component["master"]]["class"].startswith(("CORE WELLTAP", "ENDCAP")):
+                continue
+            width, height = masters[component["master"]]["size"]
+            area += width * height
+        frows = floorplan["rows"]
+        fcore = (max(r[0] + r[2] * r[3] for r in frows) - min(r[0] for r in frows)) * \
+                (max(r[1] for r in frows) + masters_row_height(masters) - min(r[1] for r in frows))
+        value = 100.0 * area / fcore
+        target = 100.0 * number(settings, "utilisation")
+        if abs(value - target) > 1.0:
+            raise CheckError(f"{value:.2f} % against {target:.0f} +- 1 %")
+        return f"{value:.2f} % of the core at the floorplan, target {target:.0f} +- 1 %"
+
+    def aspect():
+        value = core_width / core_height
+        target = number(settings, "aspect")
+        if abs(value - target) > TOLERANCE:
+            raise CheckError(f"width to height {value:.3f} against {target}")
+        return f"{value:.3f} ({core_width:.2f} by {core_height:.2f} um)"
+
+    def halos():
+        inside = []
+        for name, cell in cells.items():
+            if not cell["placed"]:
+                inside.append(f"{name} unplaced")
+                continue
+            box = placed_box(cell, masters)
+            for macro, mbox in boxes.items():
+                keep_out = (mbox[0] - halo, mbox[1] - halo, mbox[2] + halo, mbox[3] + halo)
+                if overlaps(box, keep_out):
+                    inside.append(f"{name} in the halo of {macro}")
+        if inside:
+            raise CheckError(f"{len(inside)} cells, such as {inside[0]}")
+        return f"no cell within {halo} um of a macro"
+
+    def pin_sides():
+        edges = read_interface(args.interface)
+        die = design["die"]
+        wrong = []
+        count = 0
+        for name, pin in design["pins"].items():
+            if pin["special"]:
+                continue
+            base = re.sub(r"\[\d+\]$", "", name)
+            expected = edges.get(base)
+            if expected is None:
+                wrong.append(f"{name} is not in the interface table")
+                continue
+            x1, y1, x2, y2 = pin_rect(pin)
+            touches = [edge for edge, holds in (("W", x1 <= die[0] + TOLERANCE), ("E", x2 >= die[2] - TOLERANCE),
+                                                ("S", y1 <= die[1] + TOLERANCE), ("N", y2 >= die[3] - TOLERANCE)) if holds]
+            if touches != [expected]:
+                wrong.append(f"{name} on {'/'.join(touches) or 'no edge'}, table says {expected}")
+            count += 1
+        if wrong:
+            raise CheckError(f"{len(wrong)} pins, such as {wrong[0]}")
+        return f"{count} pins on the edges of the interface table"
+
+    def pin_blockages():
+        die = design["die"]
+        blocked = []
+        for name, pin in design["pins"].items():
+            if pin["special"]:
+                continue
+            layer = pin["shapes"][0][0]
+            rect = pin_rect(pin)
+            for macro, component in macros.items():
+                mbox = boxes[macro]
+                for obs_layer, obs in masters[macro_master]["obs"]:
+                    if obs_layer == layer and overlaps(rect, transform(obs, component, masters)):
+                        blocked.append(f"{name} inside the {layer} blockage of {macro}")
+                # A pin on a stretch of edge that a macro covers takes a layer the macro leaves free
+                covered_layers = {obs_layer for obs_layer, _ in masters[macro_master]["obs"]}
+                if layer in covered_layers:
+                    if (rect[0] <= die[0] + TOLERANCE and mbox[0] - core[0] <= halo or rect[2] >= die[2] - TOLERANCE and core[2] - mbox[2] <= halo) \
+                            and mbox[1] - halo <= rect[1] and rect[3] <= mbox[3] + halo:
+                        blocked.append(f"{name} on {layer} along {macro}")
+                    if (rect[1] <= die[1] + TOLERANCE and mbox[1] - core[1] <= halo or rect[3] >= die[3] - TOLERANCE and core[3] - mbox[3] <= halo) \
+                            and mbox[0] - halo <= rect[0] and rect[2] <= mbox[2] + halo:
+                        blocked.append(f"{name} on {layer} along {macro}")
+        if blocked:
+            raise CheckError(f"{len(blocked)} pins, such as {blocked[0]}")
+        return "no pin shape on a layer that a macro blocks"
+
+    def orientation():
+        wrong = [f"{name} {DIRECTIONS[c['orient']]}" for name, c in macros.items()
+                 if DIRECTIONS[c["orient"]] not in ("R0", "MY")]
+        if wrong:
+            raise CheckError(", ".join(wrong))
+        if len(macros) != 10:
+            raise CheckError(f"{len(macros)} macros, not 10")
+        return "every macro R0 or MY"
+
+    def facing():
+        pairs, problems = [], []
+        for name, component in macros.items():
+            side = pin_side(component, masters)
+            box = boxes[name]
+            if side not in ("east", "west"):
+                problems.append(f"{name} has its pins on the {side} side")
+                continue
+            partner = None
+            for other, obox in boxes.items():
+                if other == name or abs(obox[1] - box[1]) > TOLERANCE:
+                    continue
+                gap = obox[0] - box[2] if side == "east" else box[0] - obox[2]
+                if abs(gap - channel) < TOLERANCE:
+                    partner = other
+            if partner is None:
+                problems.append(f"{name} faces no macro across a channel of {channel} um")
+                continue
+            back = pin_side(macros[partner], masters)
+            if {side, back} != {"east", "west"}:
+                problems.append(f"{name} and {partner} do not face each other")
+            pairs.append(tuple(sorted((name, partner))))
+        if problems:
+            raise CheckError(f"{len(problems)} macros, such as {problems[0]}")
+        return f"{len(set(pairs))} facing pairs, pin edges read from the LEF"
+
+    def channels():
+        widths = set()
+        for name, component in macros.items():
+            if pin_side(component, masters) != "east":
+                continue
+            box = boxes[name]
+            east = [obox[0] for other, obox in boxes.items()
+                    if abs(obox[1] - box[1]) < TOLERANCE and obox[0] >= box[2] - TOLERANCE and other != name]
+            if east:
+                widths.add(round(min(east) - box[2], 3))
+        if widths != {round(channel, 3)}:
+            raise CheckError(f"channels of {sorted(widths)} um, chosen {channel}")
+        return f"every channel {channel} um"
+
+    def band_fit():
+        strip = number(settings, "north_strip")
+        needed_width = 6 * macro_width + 3 * channel + 4 * halo
+        needed_height = strip + 2 * macro_height + number(settings, "middle_band_min")
+        rows_of_bands = sorted({round(box[1], 3) for box in boxes.values()})
+        problems = []
+        top = max(box[3] for box in boxes.values())
+        if core[3] - top < strip - TOLERANCE:
+            problems.append(f"north strip {core[3] - top:.2f} um, below {strip}")
+        if min(box[1] for box in boxes.values()) - core[1] > TOLERANCE:
+            problems.append("the weight band is not on the south edge")
+        factor = [box for box in boxes.values() if abs(box[3] - top) < TOLERANCE]
+        if len(factor) == 6:
+            if core_width < needed_width - TOLERANCE:
+                problems.append(f"width {core_width:.2f} below {needed_width:.2f}")
+            if abs(min(b[0] for b in factor) - core[0]) > TOLERANCE or abs(max(b[2] for b in factor) - core[2]) > TOLERANCE:
+                problems.append("the outer factor macros are not flush with the west and east edges")
+        elif len(factor) == 4:
+            needed_height += macro_height + 2 * halo
+        else:
+            problems.append(f"{len(factor)} macros in the factor band")
+        if core_height < needed_height - TOLERANCE:
+            problems.append(f"height {core_height:.2f} below {needed_height:.2f}")
+        if problems:
+            raise CheckError("; ".join(problems))
+        return (f"width {core_width:.2f} >= {needed_width:.2f}, height {core_height:.2f} >= {needed_height:.2f}, "
+                f"{len(rows_of_bands)} macro rows")
+
+    def chains():
+        expected = int(settings["scan_chains"])
+        if args.chains is None:
+            raise CheckError("no chain order given (--chains)")
+        with open(args.chains) as source:
+            lines = [line.rstrip("\n") for line in source if not line.startswith("#")]
+        order, current = {}, None
+        for line in lines:
+            words = line.split()
+            if words[0] == "chain":
+                current = int(words[1])
+                order[current] = {"domain": words[2], "cells": [], "count": int(words[5])}
+            else:
+                order[current]["cells"].append(words[0])
+        if sorted(order) != list(range(expected)):
+            raise CheckError(f"chains {sorted(order)}, expected {expected}")
+        driver_of, loads_of = net_maps(design, masters)
+        syncs = synchroniser_names(args.design, tcl_words(settings["sync_modules"]))
+        problems = []
+        total = 0
+        for index, chain in order.items():
+            cells_in_chain = chain["cells"]
+            total += len(cells_in_chain)
+            if len(cells_in_chain) != chain["count"]:
+                problems.append(f"chain {index} lists {len(cells_in_chain)} cells for {chain['count']}")
+            roots = {clock_root(cell, design, masters, driver_of) for cell in cells_in_chain}
+            if len(roots) != 1:
+                problems.append(f"chain {index} mixes clocks {sorted(roots)}")
+            previous = ("PIN", f"scan_in[{index}]")
+            for cell in cells_in_chain:
+                if any(segment in syncs for segment in re.split(r"[./]", re.sub(r"\[\d+\]", "", cell))):
+                    problems.append(f"chain {index} holds the synchroniser flop {cell}")
+                if logic_source((cell, "SI"), design, driver_of) != previous:
+                    problems.append(f"chain {index}: {cell}/SI is not driven by {previous[0]}/{previous[1]}")
+                    break
+                previous = (cell, "QN")
+            if logic_source(("PIN", f"scan_out[{index}]"), design, driver_of) != previous:
+                problems.append(f"chain {index}: scan_out[{index}] is not driven by its last cell")
+        if problems:
+            raise CheckError(f"{len(problems)} faults, such as {problems[0]}")
+        return f"{len(order)} chains, {total} cells, each on one clock, stitched as listed"
+
+    def layers():
+        limits = tomllib.load(open(args.limits, "rb"))
+        top = limits["routing"]["top_layer"]
+        low, high = settings["signal_layers"].split("-")
+        level = lambda layer: int(layer.lstrip("M"))
+        if level(high) > level(top) or level(low) < 1:
+            raise CheckError(f"signal layers {low}-{high} exceed M1-{top}")
+        above = sorted({shape[0] for pin in design["pins"].values() if not pin["special"]
+                        for shape in pin["shapes"] if level(shape[0]) > level(top)})
+        above += sorted(layer for layer in design["routed_layers"] if level(layer) > level(top))
+        if above:
+            raise CheckError(f"signal shapes on {above}")
+        return f"signals on {low}-{high}, pins and wires at most {top}"
+
+    checker.run("utilisation", utilisation)
+    checker.run("aspect", aspect)
+    checker.run("halos", halos)
+    checker.run("pin sides", pin_sides)
+    checker.run("pin blockages", pin_blockages)
+    checker.run("macro orientation", orientation)
+    checker.run("macros facing channels", facing)
+    checker.run("channel widths", channels)
+    checker.run("band fit", band_fit)
+    checker.run("scan chains", chains)
+    checker.run("routing layers", layers)
+    print(f"check_floorplan: {11 - checker.failures} passed, {checker.failures} failed")
+    return 1 if checker.failures else 0
+
+
+def masters_row_height(masters):
+    return masters["TAPCELL_ASAP7_75t_R"]["size"][1]
+
+
+def pin_rect(pin):
+    layer, (x1, y1, x2, y2) = pin["shapes"][0]
+    px, py = pin["location"]
+    turned = {"N": (x1, y1, x2, y2), "S": (-x2, -y2, -x1, -y1), "FN": (-x2, y1, -x1, y2),
+              "FS": (x1, -y2, x2, -y1), "W": (-y2, x1, -y1, x2), "E": (y1, -x2, y2, -x1),
+              "FW": (y1, x1, y2, x2), "FE": (-y2, -x2, -y1, -x1)}[pin.get("orient", "N")]
+    return (px + turned[0], py + turned[1], px + turned[2], py + turned[3])
+
+
+def net_maps(design, masters):
+    # Driver of each input pin, and the loads of each driver
+    driver_of, loads_of = {}, {}
+    for connections in design["nets"].values():
+        driver, loads = None, []
+        for inst, pin in connections:
+            if inst == "PIN":
+                port = design["pins"].get(pin)
+                is_driver = port is not None and port.get("direction") == "INPUT"
+            else:
+                component = design["components"].get(inst)
+                if component is None:
+                    continue
+                direction = masters[component["master"]]["pins"].get(pin, {}).get("direction", "INPUT")
+                is_driver = direction == "OUTPUT"
+            if is_driver:
+                driver = (inst, pin)
+            else:
+                loads.append((inst, pin))
+        for load in loads:
+            driver_of[load] = driver
+        loads_of[driver] = loads
+    return driver_of, loads_of
+
+
+def logic_source(pin, design, driver_of):
+    # Driver of a pin behind the buffers and inverter pairs that repair inserts
+    inverted = False
+    for _ in range(64):
+        driver = driver_of.get(pin)
+        if driver is None or driver[0] == "PIN":
+            break
+        master = design["components"][driver[0]]["master"]
+        if re.match(r"(INV|CKINV)", master):
+            inverted = not inverted
+        elif not re.match(r"(BUF|HB)", master):
+            break
+        pin = (driver[0], "A")
+    return None if inverted else driver
+
+
+def clock_root(cell, design, masters, driver_of):
+    pin = (cell, "CLK")
+    for _ in range(64):
+        driver = driver_of.get(pin)
+        if driver is None:
+            return "none"
+        inst, port = driver
+        if inst == "PIN":
+            return port
+        master = design["components"][inst]["master"]
+        if master.startswith("ICG"):
+            pin = (inst, "CLK")
+        elif re.match(r"(BUF|HB|INV|CKINV)", master):
+            pin = (inst, "A")
+        else:
+            return f"{master} {inst}"
+    return "loop"
+
+
+if __name__ == "__main__":
+    sys.exit(main())
