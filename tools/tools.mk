@@ -2,7 +2,7 @@
 
 PYTHON ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-LANES ?= 3
+LANES ?= 4
 TOOL_THREADS := 4
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -11,7 +11,7 @@ ASAP7_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,
 SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 export ASAP7_LIBS SRAM_LIB
 
-.PHONY: synth eqcheck eqcheck-mutant l6 FORCE
+.PHONY: synth equivalence equivalence-bad l6 FORCE
 
 FORCE:
 
@@ -42,7 +42,7 @@ EQ_NAME ?= synth
 EQ_IGNORED_CELLS ?=
 EQ_DIR := build/eqcheck/$(EQ_NAME)
 
-eqcheck: $(EQ_NETLIST)
+equivalence: $(EQ_NETLIST)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	@echo "eqcheck: reference of the RTL at LANES=$(LANES)"
@@ -59,13 +59,13 @@ eqcheck: $(EQ_NETLIST)
 	  status=$$?; echo $$status > exit_code; tail -n 5 eqcheck.log; echo "eqcheck: exit $$status"; exit $$status
 
 # The check must fail on a netlist with one gate changed
-eqcheck-mutant: $(SYNTH_DIR)/minv.v
+equivalence-bad: $(SYNTH_DIR)/minv.v
 	mkdir -p build/eqcheck
 	sed -e '0,/ NAND2x1_ASAP7_75t_\(L\|R\|SL\) /s// NOR2x1_ASAP7_75t_\1 /' $(SYNTH_DIR)/minv.v > build/eqcheck/mutant.v
-	@cmp -s $(SYNTH_DIR)/minv.v build/eqcheck/mutant.v && { echo "eqcheck-mutant: no NAND2x1 to change"; exit 1; } || true
-	-$(MAKE) --no-print-directory eqcheck EQ_NETLIST=build/eqcheck/mutant.v EQ_NAME=mutant
-	@test "$$(cat build/eqcheck/mutant/exit_code)" = 1 && echo "eqcheck-mutant: the changed gate was found" || \
-	  { echo "eqcheck-mutant: the check did not report the changed gate"; exit 1; }
+	@cmp -s $(SYNTH_DIR)/minv.v build/eqcheck/mutant.v && { echo "equivalence-bad: no NAND2x1 to change"; exit 1; } || true
+	-$(MAKE) --no-print-directory equivalence EQ_NETLIST=build/eqcheck/mutant.v EQ_NAME=mutant
+	@test "$$(cat build/eqcheck/mutant/exit_code)" = 1 && echo "equivalence-bad: the changed gate was found" || \
+	  { echo "equivalence-bad: the check did not report the changed gate"; exit 1; }
 
 # L6 rounding delay at the slow corner
 L6_WIDTH ?= 36
