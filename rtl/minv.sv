@@ -1,6 +1,6 @@
 // MINV slot top level
 module minv #(
-  parameter int LANES = 3
+  parameter int LANES = 4
 ) (
   input  logic         clk,
   input  logic         hclk,

@@ -1,6 +1,6 @@
 // Operand register file and crossbar
 module minv_operand_rf #(
-  parameter int LANES     = 3,
+  parameter int LANES     = 4,
   parameter int BANKS     = 2,
   parameter int BANK_BITS = 1
 ) (

@@ -1,6 +1,6 @@
 // Register file in the core clock domain
 module minv_regs #(
-  parameter int LANES = 3
+  parameter int LANES = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,

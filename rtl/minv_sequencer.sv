@@ -1,6 +1,6 @@
 // Sequencer: command queue, schedule and completion
 module minv_sequencer #(
-  parameter int LANES     = 3,
+  parameter int LANES     = 4,
   parameter int BANK_BITS = 1
 ) (
   input  logic                            clk,

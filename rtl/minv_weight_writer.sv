@@ -1,6 +1,6 @@
 // Weight gather and write
 module minv_weight_writer #(
-  parameter int LANES = 3
+  parameter int LANES = 4
 ) (
   input  logic                   clk,
 
