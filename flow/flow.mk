@@ -61,7 +61,7 @@ $(PNR_DIR)/place_global.odb $(PNR_DIR)/place_global.def &: $(PNR_DIR)/scan_swap.
 # Scan chains stitched by location
 scan_stitch: $(PNR_DIR)/scan_stitch.odb
 
-$(PNR_DIR)/scan_stitch.odb $(PNR_DIR)/chains.txt &: $(PNR_DIR)/place_global.odb $(PNR_DIR)/stamps/scan_stitch.sha256
+$(PNR_DIR)/scan_stitch.odb $(PNR_DIR)/scan_stitch.def $(PNR_DIR)/scan_stitch.v $(PNR_DIR)/chains.txt &: $(PNR_DIR)/place_global.odb $(PNR_DIR)/stamps/scan_stitch.sha256
 	$(call run_stage,scan_stitch)
 	@grep '^scan stitch:' $(PNR_DIR)/scan_stitch.log
 

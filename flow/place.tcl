@@ -88,6 +88,25 @@ if {[worst_negative_slack -max] < $wns_target} {
   puts "WARNING: WNS misses the target of $wns_target ps"
 }
 
+# Report the setup slack at the L6 result registers against the ECO 1 reserve
+set l6_pins [get_pins -hierarchical -filter "direction == input" $l6_result_pins]
+set l6_worst 1e9
+foreach pin $l6_pins {
+  set slack [get_property $pin slack_max]
+  if {$slack < $l6_worst} {
+    set l6_worst $slack
+  }
+}
+if {![llength $l6_pins]} {
+  stop_flow "no L6 result register matches $l6_result_pins"
+}
+set l6_summary [format "L6 result registers: %d D pins, worst setup slack %.1f ps, reserve %.1f ps" \
+  [llength $l6_pins] $l6_worst $l6_reserve]
+puts $l6_summary
+if {$l6_worst < $l6_reserve} {
+  puts "WARNING: an L6 result register keeps less than the ECO 1 reserve"
+}
+
 # Report the worst paths of each group and the worst endpoints
 with_output_to_variable paths {
   report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1
@@ -110,6 +129,7 @@ with_output_to_variable area {
 # Write the report
 set report [open $report_file w]
 puts $report $summary
+puts $report $l6_summary
 puts $report $paths
 puts $report "Worst paths out of and into the macros"
 puts $report $macro_paths

@@ -218,4 +218,7 @@ close $chain_file
 puts "scan stitch: [llength $lengths] chains, $total cells, longest [tcl::mathfunc::max {*}$lengths]"
 
 check_stage -floorplanning
-save_stage scan_stitch
+save_stage scan_stitch 1
+
+# Write the stitched netlist for the equivalence check
+write_verilog $build_dir/scan_stitch.v
