@@ -286,6 +286,129 @@ Units
    * - wrappers
      - minv_sram_64x256 (fakeram7_64x256), minv_clock_gate (ICG cell), minv_sync, minv_reset_sync
 
+Floorplan
+---------
+
+The layout follows the data from the QR port on the north edge to the
+detector port on the south edge in four bands. The factor band holds the six
+factor macros, the weight band the four weight macros, and the logic of the
+schedule lies between them. The core is sized from the synthesised netlist, so
+that the cell area after the scan swap, with the 15,561 um\ :sup:`2` of the ten
+macros, fills 46% of it, at a width 1.6 times its height. For LANES = 4 this
+gives a core of 279.234 by 174.420 um, 2.16 um inside a die of 283.554 by
+178.740 um (runs, Placement at 1.25 ns). The outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - height (um)
+     - contents
+   * - north strip
+     - 14.04 or more
+     - port registers of the issue, QR and AHB ports, AHB bridge, minv_regs
+   * - factor band
+     - 46.8
+     - Q-low, R and Q-high pairs from west to east, R read register and pass-through stages in the channels
+   * - middle band
+     - the rest (66.8)
+     - reciprocal under the R channel, operand register file and crossbar at the centre, lanes around it, Q operand register under the Q channels, sequencer beside the register file
+   * - weight band
+     - 46.8
+     - W-low and W-high pairs on the south edge, weight writer above them, detector registers at their mouths
+
+.. figure:: images/placement.png
+
+   Placement for LANES = 4. Registers of the lanes are green, of the operand
+   register file yellow, of the factor buffer cyan, of the weight buffer
+   magenta, of the weight writer red, of the pass-through dark green, of the
+   sequencer purple and of the reciprocal blue.
+
+Each word has a facing pair of macros. The set A macro is mirrored (MY), so
+that its pins face east, and the set B macro is not turned (R0), so that its
+pins face west across a shared channel. The outer factor macros lie flush with
+the west and east edges of the core, the weight macros flush with its south
+edge, because rows narrower than 14 um beside a macro get no tap. The weight
+pairs are centred with a gap of 20 um between them, so that the detector
+read multiplexer reaches all four macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - channel between facing macros
+     - 16 um
+   * - halo kept free of rows around each macro
+     - 2 um
+   * - gap between the weight pairs
+     - 20 um
+   * - factor band fit
+     - core width at least 6 x 33.25 + 3 x 16 + 4 x 2 = 255.5 um
+   * - height fit
+     - core height at least 14.04 + 2 x 46.8 + 30 = 137.64 um
+
+Where the width does not hold three factor pairs, the R pair moves into the
+middle band under the factor band if the height allows, and the floorplan stops
+otherwise. The outline stays at 46% and 1.6:1 in either case.
+
+The channel width was chosen from trial placements and global routes with
+channels of 12, 16 and 20 um. At 12 um the weight channels congested at their
+mouths. At 16 and 20 um the routes were alike and the hot spots lay at the
+edges of the inner weight macros, not in the channels. A channel of 16 um
+keeps 12 um between the backs of the factor pairs and a margin of 16 um on
+the fit. Halos
+of 1, 2 and 3 um routed alike. A halo of 2 um leaves the escapes of the pin
+columns (0.048 um pitch on M4) about 40 M5 tracks before the first cell.
+
+Pins lie on the edges of the interface description, on M5 and M7 in the north
+and south and on M4 and M6 in the west and east. Along a stretch of edge that a
+macro covers, which blocks M1 to M4, pins use M6 alone. Bit i of vec_in_data
+and of vec_out_data lie at the same height, bits 0 to 255 across the weight
+band and bits 256 to 511 across the factor band, with the valid bits between.
+The first stage of each bit is placed at the west end of its band and the
+second at the east end, level with its pins, and the repeaters that repair
+adds stay in the rows of the band. The wire between the stages therefore
+crosses the macros on M6, the only horizontal layer that the macros leave
+free up to M7.
+
+The supply grid has followpin rails on M1 and M2, straps on M5 and M6 over the
+core and the macros, whose supply pins are M4 stripes, and straps on M8 and M9,
+with the block's supply pins on M9. Signals are routed on M2 to M7, as M1 holds
+the cell pins and rails, and nothing but the grid lies above M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - 0.018
+     - 0.54 (row rails)
+   * - M5
+     - 0.12
+     - 5.4
+   * - M6
+     - 0.288
+     - 5.4
+   * - M8, M9
+     - 1.6
+     - 21.6
+
+The M8 straps lie between the M6 straps, so that the stacked vias from M5 to
+M8 meet no M6 strap of the other net. The vias from M5 to M8 have a cut pitch
+of 0.078 um and those from M8 to M9 of 0.114 um.
+
+Tap cells (TAPCELL_ASAP7_75t_R) stand 25 um apart in each row, staggered from
+row to row.
+
+After a first global placement the scan flops are stitched by location into
+16 chains. The flops of each clock are ordered along a Hilbert curve over the
+die and cut into pieces of equal length, one chain a piece, and no chain mixes
+clk and hclk. For LANES = 4 the hclk domain has one chain of 74 cells and the
+core domain 15 chains of 456 or 457.
+
 ECO provisions
 --------------
 

@@ -1,0 +1,66 @@
+# MINV slot build
+
+LANES ?= 4
+THREADS ?= 8
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/minv.toml
+
+.PHONY: all schedule vectors model-test generated-check bench mutants ci-signoff early equivalence-flow ci clean
+
+all: place
+
+include tools/tools.mk
+include flow/flow.mk
+
+# Schedule tables and vectors
+schedule:
+	$(PYTHON) model/schedule.py gen
+	$(PYTHON) model/schedule.py check
+
+vectors:
+	$(PYTHON) model/gen_cases.py
+
+model-test:
+	$(PYTHON) model/minv_model.py selftest
+
+# Function checks of the sign-off command
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants
+
+ci-signoff:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+
+early: build/pnr/scan_stitch.def
+	$(SIGNOFF) run $(CONFIG) --early build/pnr/scan_stitch.def --out build/signoff/early
+
+# Generated files must equal what their generators write now
+generated-check: schedule vectors
+	git diff --exit-code -- rtl/minv_schedule_pkg.sv tests/cases
+
+# Equivalence of the stitched netlist, the last one before detailed placement
+TAP_CELLS := TAPCELL_ASAP7_75t_R
+
+equivalence-flow: build/pnr/scan_stitch.v
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=build/pnr/scan_stitch.v EQ_NAME=flow EQ_IGNORED_CELLS=$(TAP_CELLS)
+
+# Everything that CI runs, in order
+ci:
+	$(MAKE) --no-print-directory model-test
+	$(MAKE) --no-print-directory generated-check
+	$(MAKE) --no-print-directory ci-signoff
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory scan_stitch
+	$(MAKE) --no-print-directory equivalence-flow
+	$(MAKE) --no-print-directory equivalence-bad
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check_floorplan
+	$(MAKE) --no-print-directory check_floorplan_bad
+	@echo "ci: all checks passed"
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,45 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. Slack is at the SS
+corner in func mode, with 5% derates and the uncertainty of the specification.
+Before the clock tree, clocks are ideal and hold is not repaired. Overflow is
+that of a trial global route against the real tracks. Cell area excludes the
+macros, taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - LANES
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um\ :sup:`2`)
+     - record
+   * - trial placement
+     - 3
+     - detailed placement, trial global route
+     - 0 (+51.3)
+     - 0
+     - not repaired
+     - 0
+     - not run
+     - about 6,170, from 47.08% of the 271.7 x 169.8 um core
+     - placement.rst
+   * - placement
+     - 4
+     - detailed placement, trial global route
+     - 0 (+47.7)
+     - 0
+     - not repaired
+     - 0
+     - not run
+     - 7,427 (core 279.2 x 174.4 um)
+     - placement.rst
+
+Other records: sizing.rst (the lane count from the cell count) and
+l6_reserve.rst (the L6 setup reserve of ECO 1).
