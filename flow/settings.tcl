@@ -71,6 +71,7 @@ set scan_flops {
 }
 set sync_modules {minv_sync minv_reset_sync}
 set scan_inverter INVx1
+set scan_out_gate AND2x2_ASAP7_75t_R
 
 # Placement and repair
 set place_density 0.60
