@@ -32,7 +32,7 @@ mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants --out build/signoff/mutants
 
 ci-signoff:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 early: build/pnr/scan_stitch.def
 	$(SIGNOFF) run $(CONFIG) --early build/pnr/scan_stitch.def --out build/signoff/early
