@@ -58,14 +58,15 @@ equivalence: $(EQ_NETLIST)
 	@cd $$(readlink -f $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; echo $$status > exit_code; tail -n 5 eqcheck.log; echo "eqcheck: exit $$status"; exit $$status
 
-# The check must fail on a netlist with one gate changed
+# The check must fail on a netlist whose cmpl_valid and det_rd_valid drivers are swapped
 equivalence-bad: $(SYNTH_DIR)/minv.v
 	mkdir -p build/eqcheck
-	sed -e '0,/ NAND2x1_ASAP7_75t_\(L\|R\|SL\) /s// NOR2x1_ASAP7_75t_\1 /' $(SYNTH_DIR)/minv.v > build/eqcheck/mutant.v
-	@cmp -s $(SYNTH_DIR)/minv.v build/eqcheck/mutant.v && { echo "equivalence-bad: no NAND2x1 to change"; exit 1; } || true
+	sed -e 's/\.\(Y\|Q\|QN\)(cmpl_valid)/.\1(swapped_output)/' -e 's/\.\(Y\|Q\|QN\)(det_rd_valid)/.\1(cmpl_valid)/' \
+	  -e 's/\.\(Y\|Q\|QN\)(swapped_output)/.\1(det_rd_valid)/' $(SYNTH_DIR)/minv.v > build/eqcheck/mutant.v
+	@cmp -s $(SYNTH_DIR)/minv.v build/eqcheck/mutant.v && { echo "equivalence-bad: no output driver to swap"; exit 1; } || true
 	-$(MAKE) --no-print-directory equivalence EQ_NETLIST=build/eqcheck/mutant.v EQ_NAME=mutant
-	@test "$$(cat build/eqcheck/mutant/exit_code)" = 1 && echo "equivalence-bad: the changed gate was found" || \
-	  { echo "equivalence-bad: the check did not report the changed gate"; exit 1; }
+	@test "$$(cat build/eqcheck/mutant/exit_code)" = 1 && echo "equivalence-bad: the swapped outputs were found" || \
+	  { echo "equivalence-bad: the check did not report the swapped outputs"; exit 1; }
 
 # L6 rounding delay at the slow corner
 L6_WIDTH ?= 36
@@ -87,3 +88,14 @@ l6:
 PNR_TOOL := laypnr
 PNR_HOOKS := tools/pnr
 PNR_RUN = FLOW_HOOKS=$(PNR_HOOKS) $(PNR_TOOL) -exit
+
+# ---------------------------------------------------------------------------
+# Simulation of the scan shift and four-state checks
+#
+# $(call simulate,FILES,TOP,SEED,LOG) runs a file list in four states and
+# exits 1 on an error. Netlists run from X with the kit's cell models, their
+# timing checks and path delays off.
+
+SIM_TOOL := poppy
+simulate = $(SIM_TOOL) sim --threads $(TOOL_THREADS) -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
+simulate_netlist = $(SIM_TOOL) sim -nospecify --threads $(TOOL_THREADS) -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
