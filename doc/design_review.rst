@@ -20,32 +20,32 @@ exist yet.
      - With r\ :sub:`jj` = 1024 and r\ :sub:`i,i+1` = 32767(1+j), \|x\ :sub:`03`\| is about 64, while x\ :sub:`jj` = 1/r\ :sub:`jj` is at most 2\ :sup:`-10`. No 16-bit format without an exponent holds both, and R = 32768 I gave W = 0.
      - high
      - Formats sized for a stated well-conditioned region (diagonal with a one in bits 15 to 10, off-diagonal parts at most half the row's diagonal), saturation outside it (specification, Number formats).
-     - Model self-test and region check; bench run ``random`` with R = 32768 I, the chain matrix and a diagonal sweep from 0x0400 to 0xFFFF.
+     - Model self-test (R = 32768 I, chain matrix, all 65535 diagonals, 4000 region matrices: worst X error 4.57 LSB, W 3.79 LSB); bench run ``random`` with those cases and a diagonal sweep from 0x0400 to 0xFFFF.
    * - DR-2
      - Registered issue_ready over a one-entry queue: B is taken at edge 1, ready stays high, C is taken at edge 2 and is lost with no cmpl_valid. An AHB start one cycle before B loses B the same way.
      - high
      - One running and two waiting commands; issue_ready high only while two entries are free, counting the port register and an AHB start of the previous cycle; AHB starts only into entries that ready has not promised (interface, AHB-Lite registers).
-     - Bench run ``queue``: issue_valid held four cycles during a tile, AHB starts two and one cycles before and after the handshake.
+     - Bench run ``queue``: three commands taken on consecutive edges, issue_valid held during a tile, and an AHB start swept from 6 cycles before to 20 after the handshake; every tag completes once, START_OVERRUN only for dropped starts.
    * - DR-3
      - An AHB start raises the request, a short rst_n pulse makes the bridge answer ERROR, but the core, out of reset, still sees the request and starts the tile. With a longer pulse it does not.
      - high
      - Core-domain flag set by reset and cleared only after the core has seen the request low; no request is performed while it is set; the bridge answers ERROR and lowers the request while its copy is set (interface, Resets). Resets have their own crossing entries.
-     - Bench run ``reset_sweep``: rst_n of 1 to 6 cycles at several phases against an in-flight start.
+     - Bench run ``reset_sweep``: 144 rst_n pulses of 1 to 6 cycles at several phases around an in-flight CTRL start. Its first version found a flag pulse that ended before the bridge saw it; the flag is now held for eight cycles after the release.
    * - DR-4
      - Round-half-to-even of 0x1234.8 gives 0x1234 and of 0x1234.C gives 0x1235, but the truncating base drops the low bits, so L6 has nothing to decide from. Rebuilding them in the ECO costs about the whole 1% budget.
      - high
      - The base registers a guard and a sticky bit for each I and Q lane output at L5, kept through synthesis and scanned (specification, ECO provisions).
-     - Open: the trial ECO 1 on the first routed database, and a count of 4 x LANES kept flops in the chains.
+     - The placed netlist holds the 16 (4 x LANES) guard and sticky flops in its scan chains. Open: the trial ECO 1 on the first routed database.
    * - DR-5
      - Three facing pairs with 25 um channels take 274.5 um of a core that 6,200 um\ :sup:`2` of cells make 275 um wide, and channels chosen after the freeze cannot grow.
      - high
      - Fit conditions in the floorplan derivation, channel widths and halos chosen at trial placement and global route before the freeze, and a different macro arrangement, not another ratio or utilisation, where the outline cannot hold the bands.
-     - The floorplan check in CI (band fit, legal macros, channel widths); trial global route at the outline.
+     - The floorplan check in CI (band fit, orientation, facing, channel widths of 16 um); trial global routes with 12, 16 and 20 um channels (runs, Placement at 1.25 ns).
    * - DR-6
      - A prefix incrementer with carry-in and re-saturation is about 240 ps in LVT at SS, so a base with 150 ps of L6 slack fails ECO 1, and the 9-cycle loop cannot take a stage.
      - medium
      - At least 350 ps of SS slack at every L6 result register, then the synthesised ECO 1 L6 delay plus 5%.
-     - The L6 delay study (runs, L6 reserve); placed timing at the L6 endpoints.
+     - The L6 delay study (210 ps, so the 350 ps floor holds); the placement stage reports 483 ps at the L6 result registers. Open: the routed and signed-off figure.
    * - DR-7
      - M7 is vertical, so the pass-through planned on M6 and M7 has only M6 over the macro bands, where 513 wires take 70% of one band.
      - medium
@@ -65,7 +65,7 @@ exist yet.
      - Measured from the write of an element to its first use the latency is 1 cycle, so a lane with three extra stages still passes the 9-cycle bound.
      - low
      - Count from the L0 cycle of the term that completes the element to the L0 cycle of the term that takes it (7 by the stage table); the schedule check measures exactly that and fails above 9.
-     - Schedule check (``make schedule``), per element and subcarrier.
+     - Schedule check (``make schedule``), per element and subcarrier over a 64-subcarrier tile: 7 cycles at every lane count; it fails on a table with one entry corrupted.
    * - DR-11
      - The plan put the fakeram pins on one short side at 0.09 um; the LEF has them on the 46.8 um west side at x = 0, on M4 at 0.048 um pitch.
      - low
