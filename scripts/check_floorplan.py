@@ -496,8 +496,14 @@ def main():
                     problems.append(f"chain {index}: {cell}/SI is not driven by {previous[0]}/{previous[1]}")
                     break
                 previous = (cell, "QN")
-            if logic_source(("PIN", f"scan_out[{index}]"), design, driver_of) != previous:
-                problems.append(f"chain {index}: scan_out[{index}] is not driven by its last cell")
+            gate = logic_source(("PIN", f"scan_out[{index}]"), design, driver_of)
+            gate_master = design["components"][gate[0]]["master"] if gate and gate[0] != "PIN" else ""
+            if not gate_master.startswith("AND2"):
+                problems.append(f"chain {index}: scan_out[{index}] is not driven by an AND gate with scan_en")
+            elif logic_source((gate[0], "A"), design, driver_of) != previous:
+                problems.append(f"chain {index}: scan_out[{index}] is not gated from its last cell")
+            elif logic_source((gate[0], "B"), design, driver_of) != ("PIN", "scan_en"):
+                problems.append(f"chain {index}: scan_out[{index}] is not gated by scan_en")
         if problems:
             raise CheckError(f"{len(problems)} faults, such as {problems[0]}")
         return f"{len(order)} chains, {total} cells, each on one clock, stitched as listed"
