@@ -275,7 +275,7 @@ Factor and weight buffers
 -------------------------
 
 A QR write sampled at an edge is written into its macro in the following
-cycle. Words with word field 3 are ignored. The factor set being read by a
+cycle, and a read in any later cycle returns the new word. Words with word field 3 are ignored. The factor set being read by a
 running command may be written by the QR slot, but ping-pong use of the two
 sets is the software's contract. Where a QR write and a factor read meet on
 one macro in one cycle, the write is performed, the read returns unspecified
@@ -284,7 +284,9 @@ The schedule does not stall.
 
 A detector read sampled at edge n has det_rd_valid high and det_rd_data valid
 in the cycle that starts at edge n+2, so the detector samples the data at edge
-n+3. det_rd_data holds its value until the next read. Where a weight write and
+n+3. The macro is read in the cycle that starts at edge n, and that is the cycle
+in which a weight write can meet the read. det_rd_data holds its value until
+the next read. Where a weight write and
 a detector read meet on one macro in one cycle, the write is performed, the
 detector gets unspecified data with det_rd_valid high, and
 STATUS.WEIGHT_CONFLICT is set. A weight write of a subcarrier takes one cycle,
