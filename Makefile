@@ -12,6 +12,7 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
+include checks.mk
 
 # Schedule tables and vectors
 schedule:
@@ -60,6 +61,8 @@ ci:
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check_floorplan
 	$(MAKE) --no-print-directory check_floorplan_bad
+	$(MAKE) --no-print-directory xcheck xcheck_bad
+	$(MAKE) --no-print-directory scan_shift scan_shift_bad SCAN_NETLIST=build/pnr/scan_stitch.v
 	@echo "ci: all checks passed"
 
 clean:

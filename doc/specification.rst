@@ -252,6 +252,8 @@ Every flop except the synchronisers is scanned, in 16 chains
 placement. A chain stays within one clock domain. test_mode bypasses the reset
 synchronisers and holds the macros' chip enables low. The RTL has the scan
 ports, with scan_out driven low, so the netlist and the RTL have the same ports.
+In the netlist each chain's end passes an AND gate with scan_en, so scan_out
+stays low while scan_en is low, as in the RTL.
 
 Units
 -----

@@ -52,7 +52,7 @@ Result at LANES = 4
      - 483.0
    * - SLVT share
      - not measured
-     - 6.8%
+     - 6.8%, and 5.8% after the scan outputs were gated (commit a53ab59)
    * - trial global route
      - no overflow
      - no overflow, 182 tracks over the derated capacity
