@@ -101,3 +101,78 @@ check_floorplan_bad:
 	  grep -q '^FAIL pin sides' $(PNR_DIR)/check_floorplan_bad.log && \
 	  echo "check_floorplan_bad: the check fails on the turned macro and the misplaced pin" || \
 	  { echo "check_floorplan_bad: the check did not fail as it should"; exit 1; }
+
+# Both modes are timed from the clock tree on
+PNR_SHIFT_SDC ?= constraints/shift.sdc
+export FLOW_SHIFT_SDC = $(PNR_SHIFT_SDC)
+FLOW_TIMING := flow/corners.tcl $(PNR_SDC) $(PNR_SHIFT_SDC)
+
+# Platform views for the GDS merge
+GDS_PLATFORM := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(GDS_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(GDS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(GDS_PLATFORM)/lef/fakeram7_64x256.lef
+GDS_CELLS := $(foreach vt,R L SL,$(GDS_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_MERGE = $(PYTHON) scripts/merge_gds.py --def $(PNR_DIR)/final.def --top minv --lyt $(GDS_PLATFORM)/KLayout/asap7.lyt \
+  --lef $(GDS_LEFS) --allow-empty 'fakeram7_64x256'
+
+.PHONY: cts route_global route finish gds gds_bad routed_picture
+
+$(eval $(call content_stamp,cts,flow/cts.tcl $(FLOW_TIMING) $(FLOW_COMMON)))
+$(eval $(call content_stamp,route_global,flow/route_global.tcl $(FLOW_TIMING) $(FLOW_COMMON)))
+$(eval $(call content_stamp,route,flow/route.tcl $(FLOW_TIMING) $(FLOW_COMMON)))
+$(eval $(call content_stamp,finish,flow/finish.tcl $(FLOW_TIMING) $(FLOW_COMMON)))
+
+# Clock tree and repair at both corners
+cts: $(PNR_DIR)/cts.odb
+
+$(PNR_DIR)/cts.odb: $(PNR_DIR)/place.odb $(PNR_DIR)/stamps/cts.sha256
+	$(call run_stage,cts)
+	@head -n 5 $(PNR_DIR)/reports/cts.txt
+
+# Global route and repair on its parasitics
+route_global: $(PNR_DIR)/route_global.odb
+
+$(PNR_DIR)/route_global.odb: $(PNR_DIR)/cts.odb $(PNR_DIR)/stamps/route_global.sha256
+	$(call run_stage,route_global)
+	@head -n 5 $(PNR_DIR)/reports/route_global.txt
+
+# Detailed route and repair on extracted parasitics
+route: $(PNR_DIR)/route.odb
+
+$(PNR_DIR)/route.odb: $(PNR_DIR)/route_global.odb $(PNR_DIR)/stamps/route.sha256
+	$(call run_stage,route)
+	@head -n 5 $(PNR_DIR)/reports/route.txt
+
+# Fill, final checks, and the final database, DEF and netlist
+finish: $(PNR_DIR)/final.def
+
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v &: $(PNR_DIR)/route.odb $(PNR_DIR)/stamps/finish.sha256
+	$(call run_stage,finish)
+	@head -n 5 $(PNR_DIR)/reports/final.txt
+
+# GDS of the block, the cells' layouts merged into the final DEF
+gds: $(PNR_DIR)/final.gds
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/merge_gds.py
+	@echo "gds: log in $(PNR_DIR)/gds.log"
+	@$(GDS_MERGE) --gds $(GDS_CELLS) --out $@ > $(PNR_DIR)/gds.log 2>&1 || \
+	  { rm -f $@; tail -n 20 $(PNR_DIR)/gds.log; exit 1; }
+	@grep '^merge_gds: .*instances' $(PNR_DIR)/gds.log
+
+# The merge must fail where a cell's layout is missing
+gds_bad: $(PNR_DIR)/final.def
+	@$(GDS_MERGE) --gds $(filter-out %_SL_220121a.gds,$(GDS_CELLS)) --out $(PNR_DIR)/gds_bad.gds > $(PNR_DIR)/gds_bad.log 2>&1; \
+	  status=$$?; rm -f $(PNR_DIR)/gds_bad.gds; \
+	  test $$status = 1 && grep -q '^ERROR: cell .*_ASAP7_75t_SL has no layout' $(PNR_DIR)/gds_bad.log && \
+	  echo "gds_bad: the merge fails on the SL cells left without a layout" || \
+	  { tail -n 5 $(PNR_DIR)/gds_bad.log; echo "gds_bad: the merge did not fail as it should"; exit 1; }
+
+# Picture of the routed block
+routed_picture: doc/images/routed.png
+
+doc/images/routed.png: $(PNR_DIR)/final.def flow/routed_picture.tcl flow/settings.tcl
+	@mkdir -p $(@D) $(PNR_DIR)/reports
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(PNR_DIR)/final.def FLOW_IMAGE=$(PNR_DIR)/reports/routed.png \
+	  FLOW_RESOLUTION=0.1 openroad -exit flow/routed_picture.tcl > $(PNR_DIR)/routed_picture.log 2>&1 || \
+	  { tail -n 20 $(PNR_DIR)/routed_picture.log; exit 1; }
+	convert $(PNR_DIR)/reports/routed.png -resize 1000x -colors 32 $@
+	@ls -l $@

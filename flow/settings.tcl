@@ -87,3 +87,26 @@ set crossing_length 2.0
 
 # Picture: registers of these units in the highlight colours
 set picture_units {g_lane operand_rf factor_buffer weight_buffer weight_writer passthrough sequencer reciprocal}
+
+# Clock tree
+# The tree is estimated on M5, on which it is routed, as the platform's
+# clock wire value is nearly three times that of M5. A strong LVT buffer,
+# the flops' flavour, keeps the insertion delay near 250 ps at SS.
+set clock_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30
+set macro_clock_pin clk
+
+# Timing repair at both corners
+set corners {ss SS ff FF}
+set hold_margin 10
+set slew_margin 10
+set port_buffer BUFx3_ASAP7_75t_R
+
+# Fill
+# Each threshold flavour takes fillers of its own, as a gap takes the
+# implant of the cells beside it.
+set filler_cells {}
+foreach vt $vts {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
