@@ -40,6 +40,16 @@ macros, taps and fill.
      - not run
      - 7,427 (core 279.2 x 174.4 um)
      - placement.rst
+   * - routed
+     - 4
+     - GDS, signoff slack, electrical, clocks and routing
+     - 0 (+39.1)
+     - 0
+     - +7.8 ps at FF
+     - 0
+     - 0
+     - 7,935
+     - route.rst
 
 Other records: sizing.rst (the lane count from the cell count) and
 l6_reserve.rst (the L6 setup reserve of ECO 1).
