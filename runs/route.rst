@@ -70,8 +70,8 @@ Results
 
 Cells grew from 50,148 to 55,575, most of it about 5,150 hold buffers (3,147
 at the tree, 1,421 at global route and 587 after detailed routing). Utilisation
-is 48.24% of the core. The SLVT share rose from 5.8% at placement to 24.4%
-(13,538 of 55,575 cells) with the repairs, under the limit of 28%.
+is 48.24% of the core. The SLVT share is 5.38% (2,988 of 55,575 cells, fill
+and taps aside, ``make check_targets``), under the limit of 28%.
 
 Worst slack from signoff, per mode and corner (ns):
 
