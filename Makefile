@@ -6,7 +6,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/minv.toml
 
-.PHONY: all schedule vectors model-test generated-check bench mutants ci-signoff early equivalence-flow ci clean
+.PHONY: all signoff schedule vectors model-test generated-check bench mutants ci-signoff early equivalence-flow equivalence-final ci clean
 
 all: place
 
@@ -44,9 +44,21 @@ generated-check: schedule vectors
 
 # Equivalence of the stitched netlist, the last one before detailed placement
 TAP_CELLS := TAPCELL_ASAP7_75t_R
+FINAL_IGNORED_CELLS := $(TAP_CELLS)
 
 equivalence-flow: build/pnr/scan_stitch.v
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=build/pnr/scan_stitch.v EQ_NAME=flow EQ_IGNORED_CELLS=$(TAP_CELLS)
+
+# Whole sign-off: every stage to GDS, the sign-off command and the project's own checks
+signoff:
+	$(MAKE) --no-print-directory gds
+	$(MAKE) --no-print-directory equivalence-final
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out build/signoff/minv
+	$(MAKE) --no-print-directory checks
+
+# Equivalence of the final netlist
+equivalence-final: build/pnr/final.v
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=build/pnr/final.v EQ_NAME=final EQ_IGNORED_CELLS='$(FINAL_IGNORED_CELLS)'
 
 # Everything that CI runs, in order
 ci:
