@@ -161,7 +161,7 @@ foreach {layer values} [list M5 $grid_m5 M6 $grid_m6 M8 $grid_m8 M9 $grid_m9] {
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8 -max_rows $max_rows_m5_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_master \
   -orient {R0 MY} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]

@@ -99,7 +99,8 @@ check_floorplan_bad:
 	  status=$$?; cat $(PNR_DIR)/check_floorplan_bad.log; \
 	  test $$status = 1 && grep -q '^FAIL macro orientation' $(PNR_DIR)/check_floorplan_bad.log && \
 	  grep -q '^FAIL pin sides' $(PNR_DIR)/check_floorplan_bad.log && \
-	  echo "check_floorplan_bad: the check fails on the turned macro and the misplaced pin" || \
+	  grep -q '^FAIL frozen outline' $(PNR_DIR)/check_floorplan_bad.log && \
+	  echo "check_floorplan_bad: the check fails on the turned macro, the misplaced pin and the outline" || \
 	  { echo "check_floorplan_bad: the check did not fail as it should"; exit 1; }
 
 # Both modes are timed from the clock tree on

@@ -16,6 +16,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 # Floorplan: outline
 set utilisation 0.46
 set aspect 1.6
+# Outline fixed at RTL freeze, from 46% and 1.6:1 of the frozen netlist (LANES=4)
+set frozen_die {283.554 178.740}
+set frozen_core {279.234 174.420}
 set core_margin 2.16
 set north_strip 14.04
 set middle_band_min 30.0
@@ -52,6 +55,9 @@ set grid_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set grid_m8 {width 1.6 spacing 3.8 pitch 21.6 offset 2.75}
 set grid_m9 {width 1.6 spacing 3.8 pitch 21.6 offset 2.75}
 set cut_pitch_m5_m8 {0.078 0.078}
+# The M6 and M7 pads of a via stack from M5 to M8 may be at most 0.64 um tall
+# (rule M6.W.2), and the 1.6 um M8 strap would otherwise fill the crossing.
+set max_rows_m5_m8 6
 set cut_pitch_m8_m9 {0.114 0.114}
 # The platform gives M8 and M9 no resistance, which stops the grid analysis.
 set rc_m8 8.4e-3

@@ -246,8 +246,10 @@ def synchroniser_names(design_json, modules):
 class Checker:
     def __init__(self):
         self.failures = 0
+        self.count = 0
 
     def run(self, name, check):
+        self.count += 1
         try:
             detail = check()
             print(f"PASS {name}: {detail}")
@@ -318,6 +320,19 @@ def main():
         if abs(value - target) > TOLERANCE:
             raise CheckError(f"width to height {value:.3f} against {target}")
         return f"{value:.3f} ({core_width:.2f} by {core_height:.2f} um)"
+
+    def outline():
+        if "frozen_die" not in settings or "frozen_core" not in settings:
+            raise CheckError("no frozen outline in the settings (frozen_die, frozen_core)")
+        die = design["die"]
+        measured = {"die": (die[2] - die[0], die[3] - die[1]), "core": (core_width, core_height)}
+        for name in ("die", "core"):
+            frozen = [float(value) for value in tcl_words(settings[f"frozen_{name}"])]
+            if any(abs(a - b) > TOLERANCE for a, b in zip(measured[name], frozen)):
+                raise CheckError(f"{name} {measured[name][0]:.3f} x {measured[name][1]:.3f} um, "
+                                 f"frozen at {frozen[0]:.3f} x {frozen[1]:.3f} um")
+        return (f"die {measured['die'][0]:.3f} x {measured['die'][1]:.3f} um, "
+                f"core {core_width:.3f} x {core_height:.3f} um, as frozen")
 
     def halos():
         inside = []
@@ -524,6 +539,7 @@ def main():
 
     checker.run("utilisation", utilisation)
     checker.run("aspect", aspect)
+    checker.run("frozen outline", outline)
     checker.run("halos", halos)
     checker.run("pin sides", pin_sides)
     checker.run("pin blockages", pin_blockages)
@@ -533,7 +549,7 @@ def main():
     checker.run("band fit", band_fit)
     checker.run("scan chains", chains)
     checker.run("routing layers", layers)
-    print(f"check_floorplan: {11 - checker.failures} passed, {checker.failures} failed")
+    print(f"check_floorplan: {checker.count - checker.failures} passed, {checker.failures} failed")
     return 1 if checker.failures else 0
 
 
