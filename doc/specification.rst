@@ -298,7 +298,13 @@ schedule lies between them. The core is sized from the synthesised netlist, so
 that the cell area after the scan swap, with the 15,561 um\ :sup:`2` of the ten
 macros, fills 46% of it, at a width 1.6 times its height. For LANES = 4 this
 gives a core of 279.234 by 174.420 um, 2.16 um inside a die of 283.554 by
-178.740 um (runs, Placement at 1.25 ns). The outline is fixed at RTL freeze.
+178.740 um (runs, Placement at 1.25 ns).
+
+The RTL is frozen, and with it the outline: die 283.554 x 178.740 um, core
+279.234 x 174.420 um. The floorplan check holds every layout to these sizes.
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, stated with the change, and the changes that the customer has
+announced (ECO 1 and ECO 2) are made as ECOs on the routed database.
 
 .. list-table::
    :header-rows: 1
