@@ -49,16 +49,20 @@ def driver_map(instances):
     return drivers
 
 
-# Find the port behind a net through buffers
+# Find the port behind a net through buffers and inverter pairs
 def source_port(net, instances, assigns, drivers):
-    for _ in range(64):
+    inverted = False
+    for _ in range(256):
         if net in assigns:
             net = assigns[net]
         elif net in drivers and re.match(r"(BUF|HB)", instances[drivers[net][0]]["master"]):
             net = instances[drivers[net][0]]["pins"].get("A", "")
+        elif net in drivers and re.match(r"(INV|CKINV)", instances[drivers[net][0]]["master"]):
+            inverted = not inverted
+            net = instances[drivers[net][0]]["pins"].get("A", "")
         else:
-            return net
-    return net
+            return None if inverted else net
+    return None
 
 
 # Input of an AND gate that scan_en or test_mode drives, as it passes the chain in shift mode
