@@ -50,6 +50,6 @@
   "macros": ["fakeram7_64x256"],
   "platform": "asap7",
   "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_tile_cycles", "claimed": 1344},
+  "goal": {"figure": "bench_tile_cycles", "claimed": 1024},
   "lineage": {"kind": "own", "documents": ["A Scalable and Compact Systolic Architecture for Linear Solvers"]}
 }

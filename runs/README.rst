@@ -50,6 +50,28 @@ macros, taps and fill.
      - 0
      - 7,935
      - route.rst
+   * - first whole sign-off
+     - 4
+     - SIGNOFF FAIL (structure, drc, record)
+     - 0 (+39.1)
+     - 0
+     - +7.8 ps at FF
+     - 0
+     - 187 in 105 windows
+     - 7,935
+     - signoff.rst
+   * - grid vias limited, second whole sign-off
+     - 4
+     - SIGNOFF PASS
+     - 0 (+49.6)
+     - 0
+     - +9.9 ps at FF
+     - 0
+     - 0 in 105 windows
+     - 7,909
+     - signoff.rst
 
-Other records: sizing.rst (the lane count from the cell count) and
-l6_reserve.rst (the L6 setup reserve of ECO 1).
+Other records: sizing.rst (the lane count from the cell count),
+l6_reserve.rst (the L6 setup reserve of ECO 1) and eco1_trial.rst (the trial
+ECO 1 on the first routed database). signoff.csv holds the figures that the
+sign-off command recorded in the second whole run.

@@ -1,0 +1,157 @@
+Trial ECO 1 on the first routed database
+========================================
+
+ECO 1 replaces truncation by round-half-to-even at the L6 scale output of each
+lane. The trial applied it to the first routed MINV layout (LANES = 4, 61,559
+cells with taps, fillers aside) as a scripted stage, and checked the result
+against the patched RTL and with the sign-off command. The base layout was
+copied into ``build/eco1/base/`` once the route stage had ended, together with
+the synthesis netlist and stages it was built from.
+
+Flow
+----
+
+The RTL change is ``eco/eco1_rounding.patch``, applied to a copy of the RTL in
+``build/eco1/rtl/``. It changes L6 of ``minv_lane`` alone and adds no flop, as
+the rounding uses the guard, sticky and truncated L5 registers of the base. The
+layout change is made in three steps.
+
+#. ``eco/eco1_netlist.py`` writes a gate patch of the routed netlist. It keeps
+   the saturation gates of the base and puts in front of them a rounding bit,
+   a carry prefix over bits 0 to 15 in groups of four, 15 sum gates, the
+   corrections for 32767 and -1 rounded up, and a new saturation flag that
+   also covers -32769 rounded up into range. It finds the gates by structure
+   and stops on any bit that does not match.
+#. ``eco/eco1.tcl`` loads the base at both corners, removes the fillers, holds
+   every base cell in place and lets the router's netlist update
+   (``tools/pnr/eco_netlist.tcl``) place, repair and globally route the new
+   cells. It stops if the netlist is unchanged or if more than 1% of the base
+   cells are added or moved, then routes the changed nets in detail, fills,
+   checks rules, wiring and supplies, and writes ``final.def``, ``final.v`` and
+   the extracted timing.
+#. The GDS is merged from the new DEF as in the flow.
+
+::
+
+    make eco1-base             # once, after the route stage
+    make eco1-bench eco1-bench-bad eco1-signoff-bench
+    make eco1-synth eco1 eco1-gds
+    make eco1-bad eco1-equivalence eco1-signoff
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - ECO 1
+   * - cells added, removed, resized, moved
+     - none
+     - 370, 2, 0, 0 (0.60%)
+   * - standard cells (fillers and taps aside)
+     - 55,575
+     - 55,943
+   * - cell area (um\ :sup:`2`)
+     - 7,934.8
+     - 7,979.8
+   * - router markers, rule check, wiring faults
+     - 0, 0, 0
+     - 0, 0, 0
+   * - setup WNS, SS func (ps)
+     - +24.1
+     - +24.0
+   * - hold WNS, SS and FF func (ps)
+     - +33.2, +10.3
+     - +33.2, +10.3
+   * - worst L6 setup slack, SS (ps)
+     - +467.5
+     - +304.9
+   * - detailed route
+     - 245 s (route stage)
+     - 3.6 s (43 s for the ECO stage)
+
+The 370 added cells are the 372 of the patch as the netlist update remapped
+them (120 XOR2, 32 each of AND3, AND4, AND5 and OR5, 40 AND2, 18 NAND2, 16 INV,
+16 AOI21, 8 each of OR4, OR2, OA21 and NOR2). Their names give the lane, the
+part and the signal (``eco1_lane0_re_carry4_gate``), but for the 16 inverters
+``eco14622`` to ``eco14637``, which the update made itself. The two removed cells are the OR2x2 gates
+``_086743_`` and ``_086745_`` that formed the saturation flag of lanes 1 and
+3. No base cell was moved or resized, and the update's repair added no buffer.
+``build/eco1/reports/eco1_changes.tsv`` lists every cell with its master and
+place.
+
+The worst L6 endpoint after the ECO is the saturation flag of lane 0, at
++304.9 ps (+469.5 ps in the base). Over the 132 L6 endpoints the ECO costs
+120 ps on average. The 124 data and flag endpoints lost at most 176 ps (bit 2
+of the imaginary part in lane 0), and the eight sign bits, which had about
+1,050 ps in the base, lost up to 497 ps. The L6 delay study expected 221 ps,
+so the reserve of 350 ps holds with room.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - testbench, patched RTL, rounding vectors (Poppy, workload and random)
+     - pass, 1,710 and 775 checks, ``FIGURE tile_cycles 1024``
+   * - testbench, base RTL, rounding vectors (must fail)
+     - fails with 25 errors in the workload run
+   * - sign-off design and bench, patched RTL
+     - pass, 14 and 14 items
+   * - equivalence of ``final.v`` with the patched RTL (eqcheck)
+     - see below
+   * - stage on the synthesized netlist (must stop)
+     - stops at 3.40% (1,381 added, 2,947 removed, 6,924 resized, 715 moved)
+   * - sign-off frozen (pins, outline, clock tree)
+     - pass, 0 changes each; 370 cells added, 2 removed, 777 nets rerouted
+   * - sign-off equiv, against the patched base synthesis
+     - pass, 6 of 6 items
+   * - sign-off slack
+     - pass, 48 of 48 items, setup +39.0 ps and hold +7.8 ps (base +39.1 and +7.8)
+
+The sign-off run was ``signoff run signoff/minv_eco1.toml --only
+frozen,equiv,slack -j 8``, and took 7.6 minutes::
+
+    PASS  equiv        6 of 6 items passed, 87 s
+    PASS  frozen       3 of 3 items passed, 165 s
+    PASS  slack        48 of 48 items passed, 454 s
+    figures: period_ns=1.25 setup_slack_ns=0.039003 hold_slack_ns=0.007765
+
+The testbench reads ``workload.hex`` and ``random.hex`` from the folder that
+``+cases`` names, so the rounding vectors were copied under those names into
+``build/eco1/cases/`` and the testbench was left as it is.
+
+What did not work
+-----------------
+
+The router's netlist update cannot take the synthesized netlist of the patched
+RTL directly. That netlist has no scan, so the update turned all 6,924 scan
+flops back into plain flops, dropped 2,947 cells and rebuilt the L6 logic from
+806 new gates. Copying the new synthesis's L6 cones instead would add about
+800 cells, as the synthesis builds the whole rounding and saturation anew at
+200 cells a lane, over the limit of about 555. The gate patch reuses the
+saturation gates of the base and stays at 0.6%.
+
+The first patch took the new saturation flag as the old one or 32767 rounded
+up. It missed -32769, which rounding brings back to -32768 without saturation,
+and the sign-off's equiv check reported the four flag registers. The data bits
+were right, as -32768 and the saturated value share their code. The fix costs
+64 cells.
+
+Against the flat synthesis of the patched RTL, the sign-off's equiv check
+leaves 27 registers of lane 3's L1 product ``im_im1`` undecided and fails. The
+new synthesis built that multiplier with 30 more cells than the base
+synthesis, and the check does not prove the two structures equal. The
+configuration therefore takes the base synthesis with the same gate patch
+(``build/eco1/synth_patched.v``) as its reference, and the proof against the
+patched RTL rests on eqcheck.
+
+The base holds no spare cells, although the specification's ECO provisions
+place them near each lane's L6 logic. The ECO therefore puts new cells into
+the gaps that the removed fillers leave, and changes the base layers as well
+as the metal.

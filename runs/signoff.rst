@@ -1,0 +1,107 @@
+Whole sign-off of the routed block
+==================================
+
+The whole sign-off (``signoff run signoff/minv.toml``) ran twice on the routed
+block at LANES = 4, in both modes and at the SS, TT and FF corners.
+
+First run
+---------
+
+The first run failed three checks and passed the other 26 (20 minutes on 10
+cores)::
+
+    FAIL  structure    5 of 6 items passed, 51 s
+            fail unread_input: 15 unread inputs not listed under [[allow]] what = "unread_input": ahb_haddr[0], ahb_haddr[1], ahb_htrans[0], ahb_hwdata[20], ahb_hwdata[21] and 10 more
+    FAIL  drc          3 of 5 items passed, 907 s
+            fail rule/M6.W.2: 166 of 'Max. vertical width of M6 : 640nm' at (89.05, 53.51) in minv, (94.45, 53.51) in minv, (137.46, 91.31) in minv and 163 more; stock blocks have none
+            fail rule/V7.M7.EN.1: 21 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (164.46, 68.93) in minv, (159.06, 68.93) in minv, (180.66, 68.93) in minv and 18 more; stock blocks have none
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for minv: run once with --record, and commit it
+
+The unread inputs are the two low address bits (registers are word-aligned
+words), htrans[0] (SEQ and NONSEQ are served alike) and hwdata[31:20] (no
+register has a bit above 19). They are listed under ``[[allow]]`` with that
+reason.
+
+Every DRC marker lay at the lower edge of an M8 strap (y = 53.51 is the edge
+of a VSS strap) where it crosses an M5 strap. The via stack from M5 to M8
+filled the 1.6 um of the M8 strap with cuts, so its M6 and M7 pads were
+1.6 um tall, against 0.64 um allowed for M6, and some V7 cuts lost their
+enclosure. With at most six rows of cuts in each stack (``max_rows_m5_m8`` in
+flow/settings.tcl), the layout was rebuilt, and the sign-off's drc check then
+passed on the same 105 windows (3 of 3 items).
+
+The record check needs a run with ``--record``, which the second run made.
+
+Second run
+----------
+
+The second run, on the layout rebuilt with the smaller via stacks and with
+``--record``, passed every check (26 minutes on 10 cores)::
+
+    PASS  structure    7 of 7 items passed, 38 s
+    PASS  gatesim      20 of 20 items passed, 334 s
+    PASS  lvs          7 of 7 items passed, 410 s
+    PASS  slack        48 of 48 items passed, 720 s
+    PASS  mutants      2 of 2 items passed, 1018 s
+    PASS  drc          3 of 3 items passed, 1239 s
+    PASS  ir           2 of 2 items passed, 1319 s
+    PASS  routing      6 of 6 items passed, 1365 s
+    PASS  clocks       16 of 16 items passed
+    SIGNOFF PASS minv: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Worst slack (ns)
+   :header-rows: 1
+
+   * - mode
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - func
+     - 0.050
+     - 0.032
+     - 0.276
+     - 0.018
+     - 0.355
+     - 0.010
+   * - shift
+     - 5.804
+     - 0.032
+     - 6.079
+     - 0.018
+     - 6.228
+     - 0.010
+
+.. list-table:: Other figures
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - placed cells (taps and fill aside)
+     - 55,268
+   * - cell area
+     - 7,908.5 um\ :sup:`2`
+   * - utilisation (cells, taps and macros)
+     - 48.5%
+   * - clock skew, latency, slew
+     - 32.0 ps, 239 ps, 32.8 ps
+   * - port skew
+     - 24.7 ps
+   * - power in the workload run
+     - 81.7 mW, of which 62.9 mW in the SRAMs
+   * - static IR drop
+     - 1.31% (9.2 mV)
+   * - wire length
+     - 1,003,465 um, 0 router markers
+
+The project's own checks ran on the same layout: the scan shift passed
+through all 16 chains of the final netlist, the four-state check passed on the
+RTL and on the final netlist, the final netlist proved equal to the RTL, and
+``make check_targets`` gave an SLVT share of 5.89% and both fixed latencies at
+7 and 40 cycles. The SRAM has a typical Liberty view and no layout, so the
+figures through the macros, the power and the IR drop are estimates, and the
+drc check took the macros as their LEF pins. The drc deck ran on 105 of the
+die's 522 windows.
