@@ -13,6 +13,7 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include checks.mk
+include eco/eco.mk
 
 # Schedule tables and vectors
 schedule:

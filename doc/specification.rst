@@ -95,8 +95,9 @@ accumulates the products of one element in full precision:
 
 The base revision truncates. The ECO 1 revision rounds half to even: the
 result is t + 1 before saturation where g = 1 and either k = 1 or bit 0 of t is
-one. The guard and sticky bits exist in the base as registers (see ECO
-provisions).
+one. The saturation flag then follows the rounded value, so -32769 rounded up
+to -32768 is not saturated. The guard and sticky bits exist in the base as
+registers (see ECO provisions).
 
 An element of X is x\ :sub:`ij` = -d\ :sub:`i` (r\ :sub:`i,i+1` x\ :sub:`i+1,j` +
 ... + r\ :sub:`ij` x\ :sub:`jj`) for i < j, with A = r\ :sub:`ik` and

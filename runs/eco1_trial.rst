@@ -36,7 +36,7 @@ layout change is made in three steps.
     make eco1-base             # once, after the route stage
     make eco1-bench eco1-bench-bad eco1-signoff-bench
     make eco1-synth eco1 eco1-gds
-    make eco1-bad eco1-equivalence eco1-signoff
+    make eco1-bad eco1-equivalence eco1-signoff eco1-signoff-rtl
 
 Results
 -------
@@ -97,14 +97,20 @@ Checks
 
    * - check
      - result
-   * - testbench, patched RTL, rounding vectors (Poppy, workload and random)
+   * - testbench, patched RTL, rounding vectors (simulator, workload and random)
      - pass, 1,710 and 775 checks, ``FIGURE tile_cycles 1024``
    * - testbench, base RTL, rounding vectors (must fail)
      - fails with 25 errors in the workload run
    * - sign-off design and bench, patched RTL
      - pass, 14 and 14 items
-   * - equivalence of ``final.v`` with the patched RTL (eqcheck)
-     - see below
+   * - equivalence check, base ``final.v`` against the base RTL
+     - equivalent, 23 s
+   * - equivalence check, ``final.v`` against the patched RTL
+     - no answer (exit 2) after the budget of 3,600 s, with the hints of the
+       base synthesis (670 points open) and with those of the new one
+   * - sign-off rtl, ECO layout against the patched RTL
+     - pass, 7 of 7 items; every L6 register proved, 900 of 24,271 points of
+       the unchanged multipliers and accumulators on random cycles
    * - stage on the synthesized netlist (must stop)
      - stops at 3.40% (1,381 added, 2,947 removed, 6,924 resized, 715 moved)
    * - sign-off frozen (pins, outline, clock tree)
@@ -148,8 +154,19 @@ leaves 27 registers of lane 3's L1 product ``im_im1`` undecided and fails. The
 new synthesis built that multiplier with 30 more cells than the base
 synthesis, and the check does not prove the two structures equal. The
 configuration therefore takes the base synthesis with the same gate patch
-(``build/eco1/synth_patched.v``) as its reference, and the proof against the
-patched RTL rests on eqcheck.
+(``build/eco1/synth_patched.v``) as its reference.
+
+The project's equivalence check (``make eco1-equivalence``) gave no answer on
+the ECO netlist. It proved the base netlist against the base RTL in 23 s, but
+on the ECO netlist it spent its budget of 3,600 s with 670 points open, and
+did the same with the hints of the new synthesis. Its diagnosis shows that it
+did not pair the L6 result registers of lane 0 with those of the RTL, and no
+run of it found a difference at a port. The proof against the patched RTL
+therefore rests on the sign-off's rtl check, which proved every L6 register,
+together with its equiv check against the patched base synthesis. Two changes
+may close it: a job that pairs registers by name, which the ECO keeps, and a
+synthesis of the patched RTL that builds its operators as the base synthesis
+did, from a record of choices that the base run would have to write.
 
 The base holds no spare cells, although the specification's ECO provisions
 place them near each lane's L6 logic. The ECO therefore puts new cells into

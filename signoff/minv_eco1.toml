@@ -1,0 +1,54 @@
+include = "signoff/minv.limits.toml"
+design = "eco/design_eco1.json"
+
+# The reference netlist is the base synthesis with the gate patch of the
+# layout. The flat synthesis of the patched RTL builds the lane 3 multiplier
+# differently, and equiv leaves 27 of its registers undecided against it.
+[files]
+synth = "build/eco1/synth_patched.v"
+def = "build/eco1/final.def"
+gds = "build/eco1/final.gds"
+
+[frozen]
+start = "build/eco1/base/final.def"
+keep = ["pins", "outline", "clock_tree"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func"]
+reason = "each reset asserts its own two-flop reset synchroniser (core_reset, fabric_reset) at once and is released on the second rising edge of its clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift"]
+reason = "test mode passes the raw resets around the synchronisers to the synchronous resets of all registers; the tester holds them inactive while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ahb_bridge.request$*", "regs.acknowledge$*", "regs.reset_flag$*", "regs.irq_level$*"]
+reason = "four-phase request and acknowledge, the core-reset flag and the interrupt level, each a level held until the other side has seen it, into a two-flop minv_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ahb_bridge.request_write*", "ahb_bridge.request_address*", "ahb_bridge.request_data*", "regs.response_data*"]
+reason = "the request word is held while the request is high and is read in the core only behind the synchronised request; the response word is held while the acknowledge is high and loads ahb_hrdata only behind the synchronised acknowledge"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement; the RTL has the scan ports with scan_out driven low"
