@@ -11,7 +11,14 @@ ASAP7_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,
 SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 export ASAP7_LIBS SRAM_LIB
 
-.PHONY: synth equivalence equivalence-bad l6 FORCE
+.PHONY: synth equivalence equivalence-bad l6 tools-present FORCE
+
+# Each tool of this layer must be installed
+tools-present:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	  echo "tools: $$tool found"; \
+	done
 
 FORCE:
 
