@@ -5,7 +5,7 @@ CHECK_SEED ?= 1
 CELL_MODELS := $(CHECKS_DIR)/cells.v
 MEMORY_MODEL := rtl/models/fakeram7_64x256.sv
 
-.PHONY: scan_shift scan_shift_bad xcheck xcheck_bad xcheck_netlist check_targets check_targets_bad checks checks_bad
+.PHONY: scan_shift scan_shift_bad xcheck xcheck_bad xcheck_netlist reset_assertion reset_assertion_bad check_targets check_targets_bad checks checks_bad
 
 # Cell models of every threshold voltage
 $(CELL_MODELS): scripts/scan_shift.py
@@ -86,6 +86,25 @@ xcheck_netlist: $(CELL_MODELS) $(XCHECK_NETLIST) $(XCHECK_BENCH)
 	  $(CELL_MODELS) $(MEMORY_MODEL) $(XCHECK_NETLIST) $(XCHECK_BENCH) > $(XCHECK_DIR)_netlist/files.f
 	$(call run_xcheck,xcheck_netlist,$(XCHECK_DIR)_netlist,simulate_netlist)
 
+# No register outside a reset synchroniser takes data from an asynchronously cleared one
+RESET_NETLISTS ?= $(SYNTH_DIR)/minv.v $(SCAN_NETLIST)
+
+reset_assertion: $(RESET_NETLISTS)
+	@for netlist in $(RESET_NETLISTS); do \
+	  echo "reset_assertion: $$netlist"; \
+	  $(PYTHON) scripts/check_reset_assertion.py $$netlist || exit 1; \
+	done
+
+# The check must fail on a synchroniser whose cleared stage drives a synchronous reset
+reset_assertion_bad:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) scripts/check_reset_assertion.py tests/cases/reset_assertion_bad.v > $(CHECKS_DIR)/reset_assertion_bad.log 2>&1; \
+	  status=$$?; cat $(CHECKS_DIR)/reset_assertion_bad.log; \
+	  test $$status = 1 && grep -q '^reset assertion: sync.stage2_reg reaches 1 register inputs outside' $(CHECKS_DIR)/reset_assertion_bad.log && \
+	  test $$(grep -c ', FAIL$$' $(CHECKS_DIR)/reset_assertion_bad.log) = 1 && \
+	  echo "reset_assertion_bad: the check fails on the second stage alone" || \
+	  { echo "reset_assertion_bad: the check did not fail as it should"; exit 1; }
+
 # Targets that sign-off does not measure
 TARGETS_DEF ?= $(PNR_DIR)/final.def
 TARGETS_DIR := $(CHECKS_DIR)/targets/$(notdir $(basename $(TARGETS_DEF)))
@@ -117,6 +136,6 @@ check_targets_bad: $(TARGETS_DEF)
 	  { echo "check_targets_bad: the check did not fail as it should"; exit 1; }
 
 # Every check, and each on its bad input
-checks: scan_shift xcheck xcheck_netlist check_targets
+checks: scan_shift xcheck xcheck_netlist reset_assertion check_targets
 
-checks_bad: scan_shift_bad xcheck_bad check_targets_bad
+checks_bad: scan_shift_bad xcheck_bad reset_assertion_bad check_targets_bad
