@@ -42,7 +42,8 @@
       "+test=queue",
       "+test=conflicts",
       "+test=passthrough",
-      "+test=detector"
+      "+test=detector",
+      "+test=flag_race"
     ]
   },
   "spec": "doc/specification.rst",

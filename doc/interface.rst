@@ -257,10 +257,10 @@ Issue and completion
 A command is taken at a rising edge of clk where issue_valid and issue_ready
 are both high. The sequencer holds one running and two waiting commands.
 issue_ready is a register, so a command can be taken at the edge after the
-last one at which ready was computed. It is therefore high only while at least
-two of the three command entries are free, counting a command taken at the
-previous edge and an AHB start performed in the previous cycle, and the core
-is out of reset. You may hold issue_valid high for any number of cycles; every
+last one at which ready was computed. It is therefore high exactly while at
+least two of the three command entries are free, counting a command taken at
+the previous edge and an AHB start performed in the previous cycle, and the
+core is out of reset. You may hold issue_valid high for any number of cycles; every
 edge with both signals high takes one command.
 
 Commands run in the order in which they were taken. Subcarriers 0 to
@@ -348,7 +348,10 @@ A command started over AHB runs like an issued one but produces no cmpl_valid.
 An AHB start takes only a command entry that issue_ready has not promised, that
 is, it is queued only where, after the command in the issue port register and
 one more command for a high issue_ready, an entry is still free. An AHB start
-that finds no such entry is dropped and sets STATUS.START_OVERRUN. Where an
+that finds no such entry is dropped and sets STATUS.START_OVERRUN. The running
+command holds one of the three entries, so with no traffic on the issue port an
+AHB start is accepted on an idle block and until all three entries are taken,
+and firmware that uses only the registers can run tiles back to back. Where an
 issued command and an AHB start reach the queue in the same cycle, the issued
 one is queued first. Where a hardware event and a write of one to clear meet
 on a sticky bit in one cycle, the bit is set.
@@ -360,11 +363,13 @@ cycles.
 Resets
 ------
 
-rst_n and hresetn may be asserted at any time, each alone. The core domain is
-released on the second rising edge of clk after rst_n rises, and the fabric
-domain on the second rising edge of hclk after hresetn rises. Because the
-release is synchronised, it can come one edge later where the reset rises
-close to an edge.
+rst_n and hresetn may be asserted at any time, each alone, and a pulse of any
+width resets its domain. Both edges of each reset are synchronised to the
+domain's clock. The core domain is in reset from the third rising edge of clk
+after rst_n falls until it is released on the fourth rising edge after rst_n
+rises, so that registers take their reset values at least at two edges. The
+fabric domain behaves in the same way with hresetn and hclk. Where a reset
+changes close to an edge, its effect can come one edge later.
 
 While the core domain is in reset, no port accepts a transfer: issue_ready is
 low, QR writes are ignored, det_rd_valid and vec_out_valid are low, detector
@@ -372,6 +377,8 @@ reads and pass-through beats are dropped, and an AHB transfer gets an ERROR
 response. A core reset clears the queue and every tile in flight (no
 cmpl_valid follows for them), and all registers of minv_regs. The SRAM contents
 are kept. A transfer sampled at the first edge after the release is accepted.
+On the issue port, issue_ready rises at that edge, so the first command is
+taken at the edge after it.
 
 The bridge learns of a core reset from a core-domain flag that reset sets. The
 flag stays set for eight clk cycles after the release, and after that until the
@@ -383,12 +390,12 @@ the flag waits up to 16 hclk cycles for it to clear, and then proceeds, or gets
 ERROR if the flag is still set.
 A transfer answered ERROR therefore has no effect,
 whatever the width and phase of the core reset. A transfer answered OKAY has
-taken effect; only a core reset that begins within three hclk cycles before
-the OKAY response, or later, can clear that effect again, as it clears all
-core state.
+taken effect. Only a core reset under which the core domain enters reset
+within three hclk cycles before the OKAY response, or later, can clear that
+effect again, as it clears all core state.
 
 A fabric reset alone leaves tiles running and the registers of minv_regs
-intact. From the first hclk edge of the reset on, ahb_hreadyout is high,
+intact. From the first hclk edge of the fabric domain's reset on, ahb_hreadyout is high,
 ahb_hresp low and irq low. A register access that had already crossed into the
 core domain is completed there and its response is dropped. After the release
 the bridge waits, with ahb_hreadyout low on a new transfer, until the handshake

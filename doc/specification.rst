@@ -227,12 +227,24 @@ constraints/shift.sdc. Setup uncertainty is 3% of each period and hold
 uncertainty 8 ps.
 
 rst_n resets the core domain and hresetn the fabric domain. Each passes through
-a reset synchroniser (asynchronous assertion, release on the second rising edge
-of its clock), and every other register with a reset uses it synchronously,
-because no ASAP7 scan flop has an asynchronous reset. The clock must therefore
+a reset synchroniser of four stages in its domain. The first two are cleared
+at once by the reset input, so that a pulse of any width is caught, and are
+released on the second rising edge. The last two are plain registers, so that
+the assertion as well as the release of the synchroniser's output changes only
+at a clock edge. Every other register with a reset uses that output
+synchronously, because no ASAP7 scan flop has an asynchronous reset, and the
+path from it to their inputs is timed like any other. The clock must therefore
 run during reset. Datapath registers have no reset. In test mode the raw reset
-reaches the registers. What each reset does alone is stated in the interface
-description.
+reaches the registers. What each reset does alone, and at which edges, is
+stated in the interface description.
+
+A reset synchroniser whose output changed at the moment its input changed
+would reach thousands of register inputs at any phase. Some registers would
+then take the reset at one edge and others at the next, and an output register
+such as issue_ready or ahb_hreadyout could go metastable while the neighbouring
+logic samples it. The two plain stages prevent this. No register outside the
+synchronisers may take data from an asynchronously cleared register, and a
+check on the synthesised and final netlists enforces this.
 
 The crossings are the two resets, the bridge's request and acknowledge
 (four-phase, each through a two-flop synchroniser), the request and response

@@ -8,8 +8,10 @@ module minv_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic stage3;
+  logic stage4;
 
-  // Assert at once, release on the second rising edge
+  // Catch a pulse of any width, release on the second rising edge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1 <= 1'b0;
@@ -18,6 +20,15 @@ module minv_reset_sync (
       stage1 <= 1'b1;
       stage2 <= stage1;
     end
+  end
+
+  // Synchronise the assertion as well
+  // The registers that use the output take it as synchronous data, so it may
+  // change only at a clock edge. stage3 can go metastable when the clear lands
+  // close to an edge, and stage4 lets it settle.
+  always_ff @(posedge clk) begin
+    stage3 <= stage2;
+    stage4 <= stage3;
   end
 
   logic functional;
@@ -34,7 +45,7 @@ module minv_reset_sync (
     .A1 (test_mode),
     .A2 (rst_n),
     .B1 (functional),
-    .B2 (stage2),
+    .B2 (stage4),
     .Y  (rst_sync_n)
   );
 

@@ -22,7 +22,7 @@ sdc = ["constraints/shift.sdc"]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
-reason = "each reset asserts its own two-flop reset synchroniser (core_reset, fabric_reset) at once and is released on the second rising edge of its clock"
+reason = "each reset clears the first two stages of its own reset synchroniser (core_reset, fabric_reset) at once, is released from them on the second rising edge of its clock, and reaches the registers through two more plain stages, so that it asserts and releases at clock edges"
 
 [[crossing]]
 scheme = "other"
