@@ -4,6 +4,7 @@ LANES ?= 4
 THREADS ?= 8
 PYTHON ?= python3
 SIGNOFF ?= signoff
+SIGNOFF_FLAGS ?=
 CONFIG := signoff/minv.toml
 
 .PHONY: all signoff schedule vectors model-test generated-check bench mutants ci-signoff early equivalence-flow equivalence-final ci clean
@@ -54,7 +55,7 @@ equivalence-flow: build/pnr/scan_stitch.v
 signoff:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory equivalence-final
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out build/signoff/minv
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/minv
 	$(MAKE) --no-print-directory checks
 
 # Equivalence of the final netlist
