@@ -2,7 +2,8 @@ MINV design review
 =================
 
 The plan of the MINV slot was reviewed against the customer's requirements
-before design work started, by working concrete cases through it. Each fault
+before design work started, by working concrete cases through it, and read
+again after the base revision had been routed (DR-12 and DR-13). Each fault
 below has its failing case, the fix now in the specification, and the test or
 run that covers it. A cell that reads "open" names a test or run that does not
 exist yet.
@@ -71,3 +72,13 @@ exist yet.
      - low
      - Corrected, with the channel contents derived from the pin groups and room for the SRAM inputs' 50 ps of hold.
      - The floorplan check reads the pin edge from the LEF and asserts that every macro faces its channel.
+   * - DR-12
+     - The flag is set at core edge 0 by a reset seen at 0 and 1.25 ns. hclk rises at 0.6 ns, where the bridge raises a START request before its synchroniser holds the flag. If the flag cleared at 2.5 ns, when the core still sees the request low, the core would perform the request, and the bridge, seeing the flag from 3.1 ns, would answer ERROR to a start that ran.
+     - high
+     - The fix of DR-3: the flag stays set for eight clk cycles after the release and then until the core sees the request low. A request raised before the bridge can see the flag reaches the core within that time, with one clk cycle to spare when both synchronisers take an extra cycle (interface, Resets).
+     - Bench run ``flag_race``: the case as stated (ERROR, no tile), then hclk at 50 phases over its period against core resets around the address phase and the response (354 trials, none with an ERROR that took effect). It also passed on the first base revision. Simulation has no metastability, so the spare cycle is argued here and not simulated.
+   * - DR-13
+     - rst_n falls a few tens of picoseconds before a clk edge. A reset synchroniser cleared at once passes the change to the synchronous resets of 161 core registers and 11 fabric registers within their setup and hold windows, so some take the reset at this edge and some at the next, and issue_ready, cmpl_valid or ahb_hreadyout can go metastable while a neighbour samples them. Static timing does not see it, because the path starts at an asynchronous clear, and a zero-delay simulation shows a clean reset.
+     - high
+     - Two plain registers after the two cleared stages of each reset synchroniser, so that the output asserts and releases at clock edges only and its paths are timed (specification, Clocks, resets and modes). The domain enters reset at the third edge after the fall (interface, Resets).
+     - The reset assertion check on the synthesised and final netlists (no register outside a synchroniser takes data from an asynchronously cleared one), which failed on the netlist of the first base revision with the counts above; bench run ``resets`` with each reset asserted at sub-cycle phases in mid-traffic.
