@@ -51,6 +51,13 @@ class Netlist:
             net = self.pin(name, "A")
         return net
 
+    # The net whose inverse a net carries, through buffers on both sides of the inverter
+    def inverted_source(self, net):
+        net = self.source(net)
+        if net not in self.driver or not self.cell(self.driver[net][0]).startswith("INV"):
+            return None
+        return self.source(self.pin(self.driver[net][0], "A"))
+
     # Follow a net forward through buffers to the gate that drives it
     def logic_driver(self, net):
         name = self.driving_instance(net)
@@ -93,29 +100,85 @@ class Patch:
         return output
 
 
+# Follow the D net of a result register back through buffers and inverters to its gate
+# Every net on the way must have this path as its only load, so that rewiring
+# the gate changes nothing but the register.
+def bit_gate(netlist, net, label):
+    inverted = False
+    while True:
+        loads = netlist.loads.get(net, [])
+        expect(len(loads) == 1, f"{label}: net {net} has {len(loads)} loads on the way to the register")
+        name = netlist.driving_instance(net)
+        cell = netlist.cell(name)
+        if cell.startswith("BUF"):
+            net = netlist.pin(name, "A")
+        elif cell.startswith("INV"):
+            inverted = not inverted
+            net = netlist.pin(name, "A")
+        else:
+            return name, inverted
+
+
+# Whether a gate, seen through an even or odd number of inverters, is an AO21 or its complement
+# An OAI21 gives the same function from the complemented inputs, and synthesis
+# or repair may split either into the opposite gate and an inverter.
+GATE_FORMS = (("AO21x", False, False), ("AOI21x", True, False), ("OAI21x", False, True), ("OA21x", True, True))
+
+
+def complemented_form(cell, inverted):
+    for prefix, form_inverted, complemented in GATE_FORMS:
+        if cell.startswith(prefix) and inverted == form_inverted:
+            return complemented
+    return None
+
+
 # Find the truncation and saturation gates of one part of one lane
-# Each data bit of the base is an AO21 of the bit, the part's in-range signal
-# and its high-saturation signal. The patch takes the in-range signal as exact,
-# as the base's saturation flag is made from it.
+# Each data bit of the base is an AO21 of the truncated bit, the part's in-range
+# signal and its high-saturation signal, or an OAI21 of the trunc register's QN
+# output and the complements of the two signals. The forms may mix within a
+# part. The patch takes the in-range signal as exact, as the base's saturation
+# flag is made from it.
 def find_part(netlist, lane, part, offset):
-    found = {"data": [], "t": []}
+    bits = []
     common = {}
+    first = {}
     for bit in range(DATA_BITS):
+        label = f"lane {lane} {part} bit {bit}"
         result = register(netlist, lane, f"result6[{offset + bit}]")
-        gate = netlist.logic_driver(netlist.pin(result, "D"))
-        expect(netlist.cell(gate).startswith("AO21x"),
-               f"lane {lane} {part} bit {bit}: {gate} is {netlist.cell(gate)}, not an AO21")
-        value = netlist.pin(gate, "A1")
-        inverter = netlist.logic_driver(value)
+        gate, inverted = bit_gate(netlist, netlist.pin(result, "D"), label)
+        complemented = complemented_form(netlist.cell(gate), inverted)
+        expect(complemented is not None,
+               f"{label}: {gate} is {netlist.cell(gate)}{' behind an inverter' if inverted else ''}, "
+               f"neither an AO21 nor an OAI21")
+        form = "OAI21" if complemented else "AO21"
+
+        # Take the truncated bit at the input that carries it, QN itself in an OAI21
         truncated = register_output(netlist, lane, f"trunc_{part}5[{bit}]")
-        expect(netlist.cell(inverter).startswith("INV") and netlist.source(netlist.pin(inverter, "A")) == truncated,
-               f"lane {lane} {part} bit {bit}: A1 of {gate} is not the inverted trunc_{part}5[{bit}]")
-        for pin in ("A2", "B"):
-            net = netlist.source(netlist.pin(gate, pin))
-            expect(common.setdefault(pin, net) == net,
-                   f"lane {lane} {part} bit {bit}: {pin} of {gate} differs from bit 0")
-        found["data"].append(gate)
-        found["t"].append(value)
+        if complemented:
+            carries_bit = [pin for pin in ("A1", "A2") if netlist.source(netlist.pin(gate, pin)) == truncated]
+        else:
+            carries_bit = [pin for pin in ("A1", "A2") if netlist.inverted_source(netlist.pin(gate, pin)) == truncated]
+        expect(len(carries_bit) == 1,
+               f"{label}: no single A input of {gate} is the {'' if complemented else 'inverted '}trunc_{part}5[{bit}]")
+        pins = {"sum": carries_bit[0], "in_range": "A2" if carries_bit[0] == "A1" else "A1", "high": "B"}
+
+        # Check that the bits of one form share their saturation signals
+        first.setdefault(complemented, bit)
+        for signal in ("in_range", "high"):
+            net = netlist.source(netlist.pin(gate, pins[signal]))
+            expect(common.setdefault((complemented, signal), net) == net,
+                   f"{label}: {pins[signal]} of {gate} differs from the {form} of bit {first[complemented]}")
+        bits.append({"gate": gate, "complemented": complemented, "pins": pins,
+                     "t": None if complemented else netlist.pin(gate, pins["sum"])})
+
+    # Both forms must take the same signals in opposite polarity
+    if (False, "in_range") in common and (True, "in_range") in common:
+        for signal in ("in_range", "high"):
+            true_net = common[(False, signal)]
+            complement_net = common[(True, signal)]
+            expect(netlist.inverted_source(true_net) == complement_net or netlist.inverted_source(complement_net) == true_net,
+                   f"lane {lane} {part}: {signal} of the AO21 bits, {true_net}, is not the inverse of "
+                   f"that of the OAI21 bits, {complement_net}")
 
     # Sign bit: the inverted sign of the truncated value
     result = register(netlist, lane, f"result6[{offset + 15}]")
@@ -123,17 +186,34 @@ def find_part(netlist, lane, part, offset):
     sign = register_output(netlist, lane, f"trunc_{part}5[35]")
     expect(netlist.cell(inverter).startswith("INV") and netlist.source(netlist.pin(inverter, "A")) == sign,
            f"lane {lane} {part} bit 15: D of {result} is not the inverted sign")
-    found["sign_register"] = result
-    found["in_range"] = common["A2"]
-    found["high"] = common["B"]
-    return found
+    return {"bits": bits, "sign_register": result,
+            "in_range": common.get((False, "in_range")), "high": common.get((False, "high")),
+            "not_in_range": common.get((True, "in_range")), "not_high": common.get((True, "high"))}
+
+
+# Name the gate form of each bit and the saturation signals found
+def describe(found):
+    text = []
+    for complemented, form, signals in ((False, "AO21", ("in range", "high")), (True, "OAI21", ("not in range", "not high"))):
+        bits = [str(bit) for bit, match in enumerate(found["bits"]) if match["complemented"] == complemented]
+        if bits:
+            nets = [found[name.replace(" ", "_")] for name in signals]
+            text.append(f"{form} bits {' '.join(bits)}, {signals[0]} {nets[0]}, {signals[1]} {nets[1]}")
+    return "; ".join(text)
 
 
 # Round half to even ahead of the existing saturation gates
 def patch_part(netlist, patch, lane, part, found):
     prefix = f"eco1_lane{lane}_{part}"
     qn = lambda name: register_output(netlist, lane, name)
-    t = list(found["t"])
+    bits = found["bits"]
+
+    # Truncated bits 1 to 14 for the carries, inverted from QN where an OAI21 takes QN alone
+    t = [match["t"] for match in bits]
+    for bit, match in enumerate(bits[1:], 1):
+        if match["complemented"]:
+            t[bit] = patch.gate("INVx1_ASAP7_75t_R", f"{prefix}_t{bit}", patch.net(f"{prefix}_t{bit}"),
+                                A=qn(f"trunc_{part}5[{bit}]"))
 
     # Round up where guard and (sticky or bit 0) are set
     round_up = patch.gate("AOI21x1_ASAP7_75t_R", f"{prefix}_round", patch.net(f"{prefix}_round"),
@@ -143,35 +223,64 @@ def patch_part(netlist, patch, lane, part, found):
     t.append(patch.gate("INVx1_ASAP7_75t_R", f"{prefix}_t15", patch.net(f"{prefix}_t15"),
                         A=qn(f"trunc_{part}5[15]")))
 
-    # Carries into bits 1 to 16, in groups of four
-    carry = [round_up]
-    base = round_up
-    for group in range(4):
-        for width in range(1, 5):
-            bit = 4 * group + width
-            cell = f"AND{width + 1}x{2 if width == 1 else 1}_ASAP7_75t_R"
-            inputs = [base] + t[4 * group:bit]
-            pins = {chr(ord("A") + index): net for index, net in enumerate(inputs)}
-            carry.append(patch.gate(cell, f"{prefix}_carry{bit}", patch.net(f"{prefix}_carry{bit}"), **pins))
-        base = carry[4 * group + 4]
+    # AND of two to four nets
+    def conjunction(name, inputs, drive=None):
+        drive = drive or (2 if len(inputs) == 2 else 1)
+        pins = {chr(ord("A") + index): net for index, net in enumerate(inputs)}
+        return patch.gate(f"AND{len(inputs)}x{drive}_ASAP7_75t_R", f"{prefix}_{name}", patch.net(f"{prefix}_{name}"), **pins)
 
-    # Sums of bits 0 to 14
-    sums = [patch.gate("XOR2x1_ASAP7_75t_R", f"{prefix}_sum{bit}", patch.net(f"{prefix}_sum{bit}"),
-                       A=t[bit], B=carry[bit]) for bit in range(DATA_BITS)]
+    # Carry into bit 1: guard and bit 0, as the sticky bit matters only where bit 0 is clear
+    carry = [round_up, patch.gate("NOR2x1_ASAP7_75t_R", f"{prefix}_carry1", patch.net(f"{prefix}_carry1"),
+                                  A=qn(f"guard_{part}5"), B=qn(f"trunc_{part}5[0]"))]
+    for bit in range(2, 4):
+        carry.append(conjunction(f"carry{bit}", [carry[1]] + t[1:bit]))
+    carry.append(conjunction("carry4", [carry[1]] + t[1:4], drive=2))
+
+    # Products of bits 4 to 7, 8 to 11 and 12 to 14
+    products = [conjunction(f"product{first}", t[first:last]) for first, last in ((4, 8), (8, 12), (12, 15))]
+
+    # Carries into bits 5 to 16, those into bits 8, 12 and 15 one gate after the carry into bit 4
+    # The carry into bit 15 decides the high saturation of all bits, so it waits
+    # for no chain of groups.
+    lookahead = {8: 1, 12: 2, 15: 3}
+    for bit in range(5, 17):
+        if bit in lookahead:
+            inputs = [carry[4]] + products[:lookahead[bit]]
+        else:
+            start = max(edge for edge in (4, 8, 12, 15) if edge < bit)
+            inputs = [carry[start]] + t[start:bit]
+        carry.append(conjunction(f"carry{bit}", inputs))
+
+    # Sums of bits 0 to 14, complemented from QN for an OAI21
+    sums = []
+    for bit, match in enumerate(bits):
+        if match["complemented"]:
+            sums.append(patch.gate("XOR2x1_ASAP7_75t_R", f"{prefix}_not_sum{bit}", patch.net(f"{prefix}_not_sum{bit}"),
+                                   A=qn(f"trunc_{part}5[{bit}]"), B=carry[bit]))
+        else:
+            sums.append(patch.gate("XOR2x1_ASAP7_75t_R", f"{prefix}_sum{bit}", patch.net(f"{prefix}_sum{bit}"),
+                                   A=t[bit], B=carry[bit]))
+
+    # Invert the base's in-range signal for the sign and the flag where only OAI21 bits take it
+    in_range = found["in_range"]
+    if in_range is None:
+        in_range = patch.gate("INVx1_ASAP7_75t_R", f"{prefix}_base_in_range", patch.net(f"{prefix}_base_in_range"),
+                              A=found["not_in_range"])
 
     # 32767 rounded up saturates high
-    overflow = patch.gate("AND2x2_ASAP7_75t_R", f"{prefix}_overflow", patch.net(f"{prefix}_overflow"),
-                          A=qn(f"trunc_{part}5[35]"), B=carry[15])
     no_overflow = patch.gate("NAND2x1_ASAP7_75t_R", f"{prefix}_no_overflow", patch.net(f"{prefix}_no_overflow"),
                              A=qn(f"trunc_{part}5[35]"), B=carry[15])
-    high = patch.gate("OR2x2_ASAP7_75t_R", f"{prefix}_high", patch.net(f"{prefix}_high"),
-                      A=found["high"], B=overflow)
-    in_range = patch.gate("AND2x2_ASAP7_75t_R", f"{prefix}_in_range", patch.net(f"{prefix}_in_range"),
-                          A=found["in_range"], B=no_overflow)
+    high = {}
+    if found["high"] is not None:
+        high[False] = patch.gate("AO21x2_ASAP7_75t_R", f"{prefix}_high", patch.net(f"{prefix}_high"),
+                                 A1=qn(f"trunc_{part}5[35]"), A2=carry[15], B=found["high"])
+    if found["not_high"] is not None:
+        high[True] = patch.gate("AND2x2_ASAP7_75t_R", f"{prefix}_not_high", patch.net(f"{prefix}_not_high"),
+                                A=found["not_high"], B=no_overflow)
 
     # -1 rounded up clears the sign
     sign = patch.gate("AOI21x1_ASAP7_75t_R", f"{prefix}_sign", patch.net(f"{prefix}_sign"),
-                      A1=carry[16], A2=found["in_range"], B=qn(f"trunc_{part}5[35]"))
+                      A1=carry[16], A2=in_range, B=qn(f"trunc_{part}5[35]"))
 
     # -32769 rounded up comes back into range, with bits 35 to 16 set and bit 15 clear
     upper = [patch.gate("OR5x1_ASAP7_75t_R", f"{prefix}_upper{group}", patch.net(f"{prefix}_upper{group}"),
@@ -184,10 +293,14 @@ def patch_part(netlist, patch, lane, part, found):
     back_in_range = patch.gate("NOR2x1_ASAP7_75t_R", f"{prefix}_back_in_range", patch.net(f"{prefix}_back_in_range"),
                                A=not_ones, B=low_carry)
     unsaturated = patch.gate("OA21x2_ASAP7_75t_R", f"{prefix}_unsaturated", patch.net(f"{prefix}_unsaturated"),
-                             A1=found["in_range"], A2=back_in_range, B=no_overflow)
+                             A1=in_range, A2=back_in_range, B=no_overflow)
 
-    for bit, gate in enumerate(found["data"]):
-        patch.rewired.append((gate, {"A1": sums[bit], "A2": in_range, "B": high}))
+    # Keep the base's in-range signal on the data bits
+    # Rounding moves a value across the range only at 32767, where the high
+    # signal decides, and at -32769, whose data bits equal those of -32768.
+    for bit, match in enumerate(bits):
+        pins = match["pins"]
+        patch.rewired.append((match["gate"], {pins["sum"]: sums[bit], pins["high"]: high[match["complemented"]]}))
     patch.rewired.append((found["sign_register"], {"D": sign}))
     return unsaturated
 
@@ -239,7 +352,7 @@ def main():
         for part, offset in PARTS:
             found = find_part(netlist, lane, part, offset)
             unsaturated[part] = patch_part(netlist, patch, lane, part, found)
-            print(f"eco1 netlist: lane {lane} {part}: in range {found['in_range']}, high {found['high']}")
+            print(f"eco1 netlist: lane {lane} {part}: {describe(found)}")
 
         # Saturation flag from both parts after rounding
         flag = patch.gate("NAND2x1_ASAP7_75t_R", f"eco1_lane{lane}_saturated", patch.net(f"eco1_lane{lane}_saturated"),
