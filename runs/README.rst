@@ -70,8 +70,28 @@ macros, taps and fill.
      - 0 in 105 windows
      - 7,909
      - signoff.rst
+   * - reset synchronisers with plain stages (second base revision), third whole sign-off
+     - 4
+     - SIGNOFF FAIL (gatesim, the bench's reset model at power-up)
+     - 0 (+36.2)
+     - 0
+     - +9.7 ps at FF
+     - 0
+     - 0 in 105 windows
+     - 7,901
+     - signoff.rst
+   * - bench's reset model fixed, fourth whole sign-off
+     - 4
+     - SIGNOFF PASS
+     - 0 (+36.2)
+     - 0
+     - +9.7 ps at FF
+     - 0
+     - 0 in 105 windows
+     - 7,901
+     - signoff.rst
 
 Other records: sizing.rst (the lane count from the cell count),
-l6_reserve.rst (the L6 setup reserve of ECO 1) and eco1_trial.rst (the trial
-ECO 1 on the first routed database). signoff.csv holds the figures that the
-sign-off command recorded in the second whole run.
+l6_reserve.rst (the L6 setup reserve of ECO 1) and eco1_trial.rst (trials of
+ECO 1 on the routed database of both base revisions). signoff.csv holds the
+figures that the sign-off command recorded in the fourth whole run.

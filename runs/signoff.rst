@@ -1,8 +1,12 @@
 Whole sign-off of the routed block
 ==================================
 
-The whole sign-off (``signoff run signoff/minv.toml``) ran twice on the routed
-block at LANES = 4, in both modes and at the SS, TT and FF corners.
+The whole sign-off (``signoff run signoff/minv.toml``) ran twice on the first
+base revision and twice on the second, each time on the routed block at
+LANES = 4, in both modes and at the SS, TT and FF corners. The second base
+revision differs from the first in the reset synchronisers alone, which gained
+two plain stages so that each reset asserts at a clock edge (design review,
+DR-13), and was synthesised, placed and routed anew with the same outline.
 
 First run
 ---------
@@ -105,3 +109,90 @@ RTL and on the final netlist, the final netlist proved equal to the RTL, and
 figures through the macros, the power and the IR drop are estimates, and the
 drc check took the macros as their LEF pins. The drc deck ran on 105 of the
 die's 522 windows.
+
+Third run
+---------
+
+The third run was the first on the second base revision (``make signoff
+SIGNOFF_FLAGS=--record``). It passed every check but one::
+
+    FAIL  gatesim      0 of 22 items passed, 603 s
+            fail synth/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR at 1.250 ns (cycle 1): issue_ready high while the core is in reset
+
+The gate-level runs start the netlists from random states. The plain stages
+of a reset synchroniser can then hold a domain out of reset until the third
+edge after the reset input falls, as the interface description allows, but
+the bench's model of the synchroniser started in reset and judged the outputs
+from the first edge. The model now starts with the plain stages high and
+judges nothing before the first edge at which its domain is in reset. The
+gate-level runs then passed alone (22 of 22, ``--only design,bench,gatesim``).
+
+Fourth run
+----------
+
+The fourth run, on the same layout with the bench's fix and with
+``--record``, passed every check (21 minutes on 8 cores)::
+
+    PASS  gatesim      22 of 22 items passed, 478 s
+    PASS  slack        48 of 48 items passed, 510 s
+    PASS  drc          3 of 3 items passed, 1081 s
+    PASS  mutants      2 of 2 items passed, 1099 s
+    PASS  clocks       16 of 16 items passed, 1212 s
+    SIGNOFF PASS minv: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Worst slack of the fourth run (ns)
+   :header-rows: 1
+
+   * - mode
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - func
+     - 0.036
+     - 0.015
+     - 0.244
+     - 0.014
+     - 0.318
+     - 0.010
+   * - shift
+     - 5.913
+     - 0.015
+     - 6.154
+     - 0.014
+     - 6.284
+     - 0.010
+
+.. list-table:: Other figures of the fourth run
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells placed before the clock tree, and routed (taps and fill aside)
+     - 50,120 (place stage of the same build), 55,528
+   * - cell area
+     - 7,900.9 um\ :sup:`2`
+   * - utilisation (cells, taps and macros)
+     - 48.5%
+   * - clock skew, latency, slew
+     - 30.5 ps, 256 ps, 33.3 ps
+   * - port skew
+     - 18.0 ps
+   * - power in the workload run
+     - 81.4 mW, of which 62.9 mW in the SRAMs
+   * - static IR drop
+     - 1.24% (8.6 mV)
+   * - wire length
+     - 994,210 um, 0 router markers
+   * - mutants
+     - 29 of 30 general, 17 of 20 control (survivors 2, 94, 96 and 110)
+
+The project's own checks ran on the same layout (``make checks``): the scan
+shift passed through all 16 chains of the final netlist, the four-state check
+passed on the RTL and on the final netlist, the reset assertion check passed
+on the synthesised and final netlists, the final netlist proved equal to the
+RTL, and ``make check_targets`` gave an SLVT share of 5.63% and both fixed
+latencies at 7 and 40 cycles, with 46.02% utilisation at the floorplan.
+runs/signoff.csv now holds the figures of this run. The estimates and the drc sample are as in the second run.
