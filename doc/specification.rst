@@ -451,6 +451,70 @@ writing one to it), its enable in IRQ_ENABLE bit 1, and an OR into the core
 interrupt level. Both bits read as zero in the base. Both new flops sit on the
 ungated STATUS leaf of minv_regs and join an existing core scan chain.
 
-Spare cells are placed near each lane's L6 logic and near minv_regs after
-global placement. In both ECOs the macro placement, the pins and the clock tree
-are frozen, and at most 1% of the instances are added or moved.
+Spare cells are added after scan stitching, before detailed placement and
+repair, in five groups. One group lies around the L6 result registers of each
+lane (result6 and saturated6), and one around the STATUS and IRQ_ENABLE
+registers of minv_regs. A group is spread over a disc around the median place
+of its registers, and every spare must lie within 10 um of that place after
+detailed placement. The set holds 194 spares and their 25 tie cells, under 0.5%
+of the block's cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - each lane group
+     - minv_regs group
+   * - INVx1
+     - 6
+     - 4
+   * - NAND2x1
+     - 6
+     - 6
+   * - NOR2x1
+     - 4
+     - 6
+   * - AOI21x1
+     - 4
+     - 4
+   * - OAI21x1
+     - 4
+     - 4
+   * - XOR2x1
+     - 8
+     - 0
+   * - AND2x2
+     - 4
+     - 2
+   * - OR2x2
+     - 2
+     - 2
+   * - BUFx2
+     - 2
+     - 2
+   * - SDFHx1 (LVT)
+     - 0
+     - 4
+   * - total
+     - 40
+     - 34
+
+The gates are RVT, like most of the logic. The lane mix follows the gates of
+the ECO 1 patch (XOR2 sums, AND2 carries, NAND2, NOR2, AOI21 and inverters).
+That patch, at about 96 cells a lane, takes the spares of its lane where their
+kind serves and adds the rest as new cells. The minv_regs mix holds the 30 or so gates of ECO 2 (the zero
+detect, set and clear, the read bits and the OR into the interrupt level) and
+its two flops, with two flops to spare. XNOR2 is left out, as neither ECO uses
+it. Note that no group lies at the reciprocal unit, whose input the zero detect
+of ECO 2 reads.
+
+Every spare input is tied low by a TIELOx1 cell of its group, one for each 16
+inputs, and no spare output drives anything. The gates, the tie cells and the
+tie nets are set dont_touch, so that buffering and repair leave them alone.
+The spare flops are not, because the clock tree builder must reconnect their
+clock pins. Their clock pins are on the ungated clock of the STATUS registers,
+so they get a leaf of the tree like any register and take no new clock wiring
+in ECO 2. They are in no scan chain.
+
+In both ECOs the macro placement, the pins and the clock tree are frozen, and
+at most 1% of the instances are added or moved.

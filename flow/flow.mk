@@ -35,7 +35,7 @@ $(eval $(call content_stamp,floorplan,$(PNR_NETLIST) $(PNR_SDC) flow/floorplan.t
 $(eval $(call content_stamp,scan_swap,flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_RTL)))
 $(eval $(call content_stamp,place_global,flow/place_global.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,scan_stitch,flow/scan_stitch.tcl $(FLOW_COMMON)))
-$(eval $(call content_stamp,place,flow/place.tcl $(FLOW_COMMON)))
+$(eval $(call content_stamp,place,flow/place.tcl flow/spares.tcl $(FLOW_COMMON)))
 $(eval $(call content_stamp,route_trial,flow/route_trial.tcl $(FLOW_COMMON)))
 
 # Floorplan: outline, macros, pins, taps and grid
@@ -100,7 +100,11 @@ check_floorplan_bad:
 	  test $$status = 1 && grep -q '^FAIL macro orientation' $(PNR_DIR)/check_floorplan_bad.log && \
 	  grep -q '^FAIL pin sides' $(PNR_DIR)/check_floorplan_bad.log && \
 	  grep -q '^FAIL frozen outline' $(PNR_DIR)/check_floorplan_bad.log && \
-	  echo "check_floorplan_bad: the check fails on the turned macro, the misplaced pin and the outline" || \
+	  grep -q '^FAIL spare cells' $(PNR_DIR)/check_floorplan_bad.log && \
+	  grep -q '^FAIL spare places' $(PNR_DIR)/check_floorplan_bad.log && \
+	  grep -q '^FAIL spare inputs' $(PNR_DIR)/check_floorplan_bad.log && \
+	  grep -q '^FAIL spare outputs' $(PNR_DIR)/check_floorplan_bad.log && \
+	  echo "check_floorplan_bad: the check fails on the turned macro, the misplaced pin, the outline and the spares" || \
 	  { echo "check_floorplan_bad: the check did not fail as it should"; exit 1; }
 
 # Both modes are timed from the clock tree on

@@ -5,6 +5,9 @@ source [file dirname [info script]]/common.tcl
 load_stage scan_stitch
 set block [ord::get_db_block]
 
+# Add the spare cells near their registers
+source [file dirname [info script]]/spares.tcl
+
 # Buffer the ports and repair slew, load and fanout
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
@@ -130,6 +133,7 @@ with_output_to_variable area {
 set report [open $report_file w]
 puts $report $summary
 puts $report $l6_summary
+puts $report $spare_summary
 puts $report $paths
 puts $report "Worst paths out of and into the macros"
 puts $report $macro_paths

@@ -91,6 +91,41 @@ set scan_enable_fanout 128
 set route_adjustment {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.15 M7 0.15}
 set crossing_length 2.0
 
+# Spare cells
+# Each group lies around the registers that its pattern matches. A lane's
+# group takes the lane index from the pattern's capture, as lane0 to lane3.
+set spare_groups {
+  lane {^g_lane\[(\d+)\]\.lane_unit\.(?:result6|saturated6)}
+  regs {^regs\.(?:status|tile_done_enable)}
+}
+set spare_mix {
+  lane {
+    inv INVx1_ASAP7_75t_R 6
+    nand2 NAND2x1_ASAP7_75t_R 6
+    nor2 NOR2x1_ASAP7_75t_R 4
+    aoi21 AOI21x1_ASAP7_75t_R 4
+    oai21 OAI21x1_ASAP7_75t_R 4
+    xor2 XOR2x1_ASAP7_75t_R 8
+    and2 AND2x2_ASAP7_75t_R 4
+    or2 OR2x2_ASAP7_75t_R 2
+    buf BUFx2_ASAP7_75t_R 2
+  }
+  regs {
+    inv INVx1_ASAP7_75t_R 4
+    nand2 NAND2x1_ASAP7_75t_R 6
+    nor2 NOR2x1_ASAP7_75t_R 6
+    aoi21 AOI21x1_ASAP7_75t_R 4
+    oai21 OAI21x1_ASAP7_75t_R 4
+    and2 AND2x2_ASAP7_75t_R 2
+    or2 OR2x2_ASAP7_75t_R 2
+    buf BUFx2_ASAP7_75t_R 2
+    sdf SDFHx1_ASAP7_75t_L 4
+  }
+}
+set spare_radius 10.0
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tie_loads 16
+
 # Picture: registers of these units in the highlight colours
 set picture_units {g_lane operand_rf factor_buffer weight_buffer weight_writer passthrough sequencer reciprocal}
 

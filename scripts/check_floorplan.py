@@ -146,6 +146,11 @@ def read_def(path):
                 pin["location"] = (int(words[index + 2]) * scale, int(words[index + 3]) * scale)
                 pin["orient"] = words[index + 5]
         design["pins"][words[1]] = pin
+    design["supplied"] = set()
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if section:
+        for inst, pin in re.findall(r"\( (\S+) (\S+) \)", section.group(1)):
+            design["supplied"].add((inst.replace("\\", ""), pin))
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
     if section:
         for statement in section.group(1).split(";"):
@@ -241,6 +246,47 @@ def synchroniser_names(design_json, modules):
         for module in modules:
             names.update(re.findall(r"\b%s\s*(?:#\s*\([^;]*?\)\s*)?(\w+)\s*\(" % module, text))
     return names
+
+
+# Find the registers of each spare group and their median place
+def spare_groups(settings, design):
+    words = tcl_words(settings["spare_groups"])
+    groups = {}
+    for name, component in sorted(design["components"].items()):
+        if not re.match(r"(SDF|DFF)", component["master"]) or not component["placed"]:
+            continue
+        for kind, pattern in zip(words[::2], words[1::2]):
+            match = re.search(pattern, name)
+            if match:
+                group = kind + ((match.group(1) or "") if match.groups() else "")
+                groups.setdefault(group, {"kind": kind, "registers": []})["registers"].append(name)
+                break
+    for group in groups.values():
+        places = [design["components"][name]["location"] for name in group["registers"]]
+        middle = len(places) // 2
+        group["centre"] = (sorted(x for x, _ in places)[middle], sorted(y for _, y in places)[middle])
+    return groups
+
+
+# Read the mix of each kind of group as label, master and count
+def spare_mix(settings):
+    mix = {}
+    words = tcl_words(settings["spare_mix"])
+    for kind, entries in zip(words[::2], words[1::2]):
+        fields = tcl_words(entries)
+        mix[kind] = [(label, master, int(count)) for label, master, count in
+                     zip(fields[::3], fields[1::3], fields[2::3])]
+    return mix
+
+
+# Find the spares and ties by their names (spare_GROUP_LABEL_INDEX)
+def spare_cells(design):
+    spares = {}
+    for name, component in design["components"].items():
+        match = re.fullmatch(r"spare_([a-z]+\d*)_([a-z0-9]+)_(\d+)", name)
+        if match:
+            spares[name] = {"group": match.group(1), "label": match.group(2), "master": component["master"]}
+    return spares
 
 
 class Checker:
@@ -537,6 +583,111 @@ def main():
             raise CheckError(f"signal shapes on {above}")
         return f"signals on {low}-{high}, pins and wires at most {top}"
 
+    def spare_count():
+        groups = spare_groups(settings, design)
+        mix = spare_mix(settings)
+        spares = spare_cells(design)
+        tie = settings["spare_tie"]
+        found = {}
+        for name, spare in spares.items():
+            found.setdefault(spare["group"], {}).setdefault(spare["label"], []).append(spare["master"])
+        problems = [f"spares of {group}, whose registers are not found" for group in sorted(set(found) - set(groups))]
+        for group, entry in sorted(groups.items()):
+            labels = found.get(group, {})
+            for label, master, count in mix[entry["kind"]]:
+                masters = labels.get(label, [])
+                if len(masters) != count:
+                    problems.append(f"{group} has {len(masters)} {label} for {count}")
+                if any(other != master for other in masters):
+                    problems.append(f"{group} {label} is not {master}")
+            expected = {label for label, _, _ in mix[entry["kind"]]} | {"tie"}
+            problems += [f"{group} has {label}, which its mix lacks" for label in sorted(set(labels) - expected)]
+            if not labels.get("tie"):
+                problems.append(f"{group} has no tie cell")
+            elif any(master != tie for master in labels["tie"]):
+                problems.append(f"{group} has a tie cell other than {tie}")
+        kinds = tcl_words(settings["spare_groups"])[::2]
+        problems += [f"no register matches the pattern of the {kind} group" for kind in kinds
+                     if not any(entry["kind"] == kind for entry in groups.values())]
+        if problems:
+            raise CheckError(f"{len(problems)} faults, such as {problems[0]}")
+        counts = ", ".join(f"{group} {sum(len(m) for label, m in found[group].items() if label != 'tie')}"
+                           for group in sorted(groups))
+        ties = sum(len(labels.get("tie", [])) for labels in found.values())
+        return f"{len(spares) - ties} spares ({counts}) and {ties} ties, as the mix of the settings"
+
+    def spare_places():
+        groups = spare_groups(settings, design)
+        radius = number(settings, "spare_radius")
+        far, worst = [], (0.0, None)
+        for name, spare in sorted(spare_cells(design).items()):
+            component = design["components"][name]
+            if spare["group"] not in groups or not component["placed"]:
+                far.append(f"{name} is not placed by registers of its group")
+                continue
+            centre = groups[spare["group"]]["centre"]
+            x, y = component["location"]
+            distance = ((x - centre[0]) ** 2 + (y - centre[1]) ** 2) ** 0.5
+            worst = max(worst, (distance, name))
+            if distance > radius:
+                far.append(f"{name} {distance:.1f} um from its group")
+        if far:
+            raise CheckError(f"{len(far)} spares beyond {radius} um, such as {far[0]}")
+        if worst[1] is None:
+            raise CheckError("no spare cell found")
+        return f"every spare within {radius} um of its registers' median place, the farthest {worst[1]} at {worst[0]:.1f} um"
+
+    def spare_inputs():
+        groups = spare_groups(settings, design)
+        driver_of, _ = net_maps(design, masters)
+        problems, tied = [], 0
+        for name, spare in sorted(spare_cells(design).items()):
+            if spare["label"] == "tie":
+                continue
+            for pin, info in sorted(masters[spare["master"]]["pins"].items()):
+                if info.get("direction") != "INPUT":
+                    continue
+                if info.get("use") == "CLOCK":
+                    roots = {clock_root(register, design, masters, driver_of)
+                             for register in groups.get(spare["group"], {}).get("registers", [])}
+                    root = clock_root(name, design, masters, driver_of)
+                    if root not in roots or root in ("none", "loop"):
+                        problems.append(f"{name}/{pin} is clocked from {root}, not as its group's registers")
+                    continue
+                driver = driver_of.get((name, pin))
+                if (name, pin) in design["supplied"]:
+                    tied += 1
+                elif driver is None:
+                    problems.append(f"{name}/{pin} is not tied")
+                elif driver[0] == "PIN" or not design["components"][driver[0]]["master"].startswith(("TIELO", "TIEHI")):
+                    problems.append(f"{name}/{pin} is driven by {driver[0]}/{driver[1]}, not a tie cell")
+                else:
+                    tied += 1
+        if problems:
+            raise CheckError(f"{len(problems)} inputs, such as {problems[0]}")
+        return f"{tied} spare inputs on tie cells or supplies, every spare flop on its group's clock"
+
+    def spare_outputs():
+        _, loads_of = net_maps(design, masters)
+        spares = spare_cells(design)
+        problems, outputs = [], 0
+        for name, spare in sorted(spares.items()):
+            for pin, info in sorted(masters[spare["master"]]["pins"].items()):
+                if info.get("direction") != "OUTPUT":
+                    continue
+                outputs += 1
+                loads = loads_of.get((name, pin), [])
+                if spare["label"] == "tie":
+                    strays = [load for load in loads if load[0] not in spares or spares[load[0]]["group"] != spare["group"]
+                              or spares[load[0]]["label"] == "tie"]
+                    if strays:
+                        problems.append(f"{name}/{pin} ties {strays[0][0]}/{strays[0][1]}, outside its group's spares")
+                elif loads:
+                    problems.append(f"{name}/{pin} drives {loads[0][0]}/{loads[0][1]}")
+        if problems:
+            raise CheckError(f"{len(problems)} outputs, such as {problems[0]}")
+        return f"{outputs} spare outputs drive nothing but their own group's spares"
+
     checker.run("utilisation", utilisation)
     checker.run("aspect", aspect)
     checker.run("frozen outline", outline)
@@ -549,6 +700,10 @@ def main():
     checker.run("band fit", band_fit)
     checker.run("scan chains", chains)
     checker.run("routing layers", layers)
+    checker.run("spare cells", spare_count)
+    checker.run("spare places", spare_places)
+    checker.run("spare inputs", spare_inputs)
+    checker.run("spare outputs", spare_outputs)
     print(f"check_floorplan: {checker.count - checker.failures} passed, {checker.failures} failed")
     return 1 if checker.failures else 0
 
