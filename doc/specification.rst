@@ -257,6 +257,15 @@ The STATUS and interrupt registers are on an ungated core clock leaf, because
 hardware events set them at any time. Every clock gate's test enable is
 scan_en.
 
+Each clock has its own tree of BUFx12f buffers, estimated on M5, with a skew
+bound of 30 ps. The SRAMs are taken off the tree while it is built. Each then
+gets a buffer at its clock pin, driven from the net one tree level above the
+nearest ungated leaf, so the SRAM is clocked about one buffer delay ahead of
+the registers that write it. Its inputs need 50 ps of hold, and this lead
+spares most of the delay cells that its write data would otherwise take. Hold
+is repaired with a margin of 10 ps at both corners and in both modes, and only
+this repair may use the kit's HB delay cells.
+
 Scan
 ----
 
@@ -425,9 +434,13 @@ Tap cells (TAPCELL_ASAP7_75t_R) stand 25 um apart in each row, staggered from
 row to row.
 
 After a first global placement the scan flops are stitched by location into
-16 chains. The flops of each clock are ordered along a Hilbert curve over the
-die and cut into pieces of equal length, one chain a piece, and no chain mixes
-clk and hclk. For LANES = 4 the hclk domain has one chain of 74 cells and the
+16 chains. The flops of each clock are grouped by the clock gate, or the
+ungated clock, that drives them. The groups follow each other in the order of
+their centres along a Hilbert curve over the die, the flops of a group follow
+that curve, and the sequence is cut into pieces of equal length, one chain a
+piece. No chain mixes clk and hclk. A scan link between two gated branches sees
+their skew in shift mode, so the grouping keeps such links to a few at the
+groups' ends. For LANES = 4 the hclk domain has one chain of 74 cells and the
 core domain 15 chains of 456 or 457.
 
 ECO provisions

@@ -145,10 +145,18 @@ foreach entry $macro_clocks {
   if {$nearest eq {}} {
     stop_flow "no leaf of [$root getName] for macro [$inst getName]"
   }
+  set source [[$nearest findITerm A] getNet]
+  for {set level 0} {$level < $macro_clock_advance} {incr level} {
+    set driver [$source getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] getMaster] ne $buffer_master} {
+      break
+    }
+    set source [[[$driver getInst] findITerm A] getNet]
+  }
   set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
   set net [odb::dbNet_create $block macro_clock_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
   $pin connect $net
   $buffer setLocation $pin_x $pin_y
@@ -197,7 +205,9 @@ foreach inst [$block getInsts] {
 
 # Repair setup, then hold with a margin at both corners and in both modes
 repair_timing -setup
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 hold_pass_through_buffers
 detailed_placement
 global_connect

@@ -181,3 +181,19 @@ doc/images/routed.png: $(PNR_DIR)/final.def flow/routed_picture.tcl flow/setting
 	  { tail -n 20 $(PNR_DIR)/routed_picture.log; exit 1; }
 	convert $(PNR_DIR)/reports/routed.png -resize 1000x -colors 32 $@
 	@ls -l $@
+
+# Hold buffers by endpoint class at each repair stage
+.PHONY: hold_report
+
+hold_report: $(PNR_DIR)/final.def
+	@for stage in cts route_global final; do \
+	  FLOW_BUILD=$(PNR_DIR) FLOW_STAGE=$$stage $(PNR_RUN) flow/report_hold_buffers.tcl > $(PNR_DIR)/hold_report_$$stage.log 2>&1 || \
+	    { tail -n 20 $(PNR_DIR)/hold_report_$$stage.log; exit 1; }; \
+	  cat $(PNR_DIR)/reports/hold_buffers_$$stage.txt; \
+	done
+
+# Pass-through wiring by layer, and the bits that cross the macro bands on M6
+.PHONY: pass_through_report
+
+pass_through_report: $(PNR_DIR)/final.def
+	$(PYTHON) scripts/report_pass_through.py --def $(PNR_DIR)/final.def --macro-lef $(GDS_PLATFORM)/lef/fakeram7_64x256.lef

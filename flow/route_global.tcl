@@ -37,7 +37,9 @@ puts "global route, before repair:\n[join $before \n]"
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 repair_design -slew_margin $slew_margin
 hold_pass_through_buffers
 detailed_placement

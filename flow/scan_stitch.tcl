@@ -39,6 +39,28 @@ proc clock_root {iterm} {
   stop_flow "clock of [[$iterm getInst] getName] reaches no port"
 }
 
+# Name the clock branch of a clock pin: the clock gate or port that drives it
+proc clock_branch {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  stop_flow "clock of [[$iterm getInst] getName] has no driver"
+}
+
 # Hilbert curve index of a point on a grid of side 2^order
 proc hilbert_index {order x y} {
   set side [expr {1 << $order}]
@@ -98,6 +120,8 @@ set die [$block getDieArea]
 set order 10
 set scale [expr {double((1 << $order) - 1) / max([$die dx], [$die dy])}]
 array set members {}
+set branch_x [dict create]
+set branch_y [dict create]
 set total 0
 foreach inst [$block getInsts] {
   if {![regexp {^SDF([HL])x} [[$inst getMaster] getName] -> edge]} {
@@ -110,8 +134,39 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   set key [hilbert_index $order [expr {int(($x - [$die xMin]) * $scale)}] [expr {int(($y - [$die yMin]) * $scale)}]]
-  lappend members($domain) [list $key $inst]
+  set branch [clock_branch [$inst findITerm CLK]]
+  lappend members($domain) [list $key $inst $branch]
+  dict lappend branch_x $branch $x
+  dict lappend branch_y $branch $y
   incr total
+}
+
+# Order the clock branches by the curve index of their centres
+# A chain then runs through the flops of one clock gate before it moves on,
+# so that few scan links join two branches of the tree. Each such link sees
+# the skew between the branches in shift mode and took hold buffers.
+set branch_rank [dict create]
+set centres {}
+foreach branch [dict keys $branch_x] {
+  set xs [dict get $branch_x $branch]
+  set ys [dict get $branch_y $branch]
+  set centre_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+  set centre_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+  lappend centres [list [hilbert_index $order [expr {int(($centre_x - [$die xMin]) * $scale)}] [expr {int(($centre_y - [$die yMin]) * $scale)}]] $branch]
+}
+set rank 0
+foreach entry [lsort -integer -index 0 $centres] {
+  dict set branch_rank [lindex $entry 1] $rank
+  incr rank
+}
+puts "scan stitch: [dict size $branch_rank] clock branches"
+foreach domain [array names members] {
+  set ranked {}
+  foreach entry $members($domain) {
+    lassign $entry key inst branch
+    lappend ranked [list [expr {[dict get $branch_rank $branch] * (1 << (2 * $order)) + $key}] $inst]
+  }
+  set members($domain) $ranked
 }
 set domains [lsort [array names members]]
 foreach domain $domains {

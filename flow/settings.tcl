@@ -137,10 +137,19 @@ set clock_buffer BUFx12f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 30
 set macro_clock_pin clk
+# Each macro takes its clock one tree level above its nearest leaf, so that it
+# is clocked about one buffer ahead of the registers that write it. Its inputs
+# need 50 ps of hold, and on the leaf's own level the write data took about
+# 1,000 hold buffers.
+set macro_clock_advance 1
 
 # Timing repair at both corners
 set corners {ss SS ff FF}
 set hold_margin 10
+# Hold repair alone may use the delay cells, which the kit's dont_use pattern
+# bars. One of them takes the place of two or three buffers on the port and
+# SRAM inputs, whose budgets ask for 20 to 60 ps at FF.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set slew_margin 10
 set port_buffer BUFx3_ASAP7_75t_R
 
