@@ -51,7 +51,7 @@ exist yet.
      - M7 is vertical, so the pass-through planned on M6 and M7 has only M6 over the macro bands, where 513 wires take 70% of one band.
      - medium
      - The pass-through on M6, split about 257 and 256 over the two macro bands, with the M6 straps budgeted against it.
-     - Trial global route at LANES = 4: 464 of the 512 bits with pins on a band cross the macros on M6, 48 go around them. Open: the same count and the pass-through's M7 length from the routed database.
+     - Trial global route at LANES = 4: 464 of the 512 bits with pins on a band cross the macros on M6, 48 go around them. Routed base as closed (``make pass_through_report``): every vec_in pin lies beside a band, 506 bits run at least 20 um of M6 over the macros and 6 go around them. The pass-through holds 157.1 mm of M6, 79.5 mm of it over the macros, and 42.5 mm of M7, 13% of its 325.8 mm.
    * - DR-8
      - With the outer factor macros flush with the west and east edges, about 134 of the 513 pins on each edge fall beside a macro, and those on M4 sit inside its blockage.
      - medium
@@ -61,7 +61,7 @@ exist yet.
      - On a gated register-file leaf an AHB clear while idle gets no clock edge, and on a leaf gated by STATUS terms an ill-conditioned diagonal mid-tile opens no gate, so ECO 2's sticky bit misbehaves.
      - medium
      - STATUS and interrupt registers on an ungated core leaf in the base; ECO 2's flops join it, and the frozen check excepts exactly the two new sinks.
-     - Open: the ECO 2 gate-level run and its frozen check.
+     - Open until the ECO revision is built: the ECO 2 gate-level run and its frozen check, which the ECO revision's own sign-off makes.
    * - DR-10
      - Measured from the write of an element to its first use the latency is 1 cycle, so a lane with three extra stages still passes the 9-cycle bound.
      - low
