@@ -138,4 +138,23 @@ check_targets_bad: $(TARGETS_DEF)
 # Every check, and each on its bad input
 checks: scan_shift xcheck xcheck_netlist reset_assertion check_targets
 
-checks_bad: scan_shift_bad xcheck_bad reset_assertion_bad check_targets_bad
+checks_bad: scan_shift_bad xcheck_bad reset_assertion_bad check_targets_bad schedule_bad
+
+# The schedule check must fail on a table that gives X to lane 3 and has two lanes write X into one bank in one cycle
+SCHEDULE_BAD_DIR ?= $(CHECKS_DIR)/schedule_bad
+SCHEDULE_BAD_EDIT := tests/cases/schedule_x_write_clash.txt
+
+.PHONY: schedule_bad
+
+schedule_bad: model/schedule.py rtl/minv_schedule_pkg.sv $(SCHEDULE_BAD_EDIT)
+	@mkdir -p $(SCHEDULE_BAD_DIR)
+	@echo "schedule_bad: log in $(SCHEDULE_BAD_DIR)/check.log"
+	@$(PYTHON) model/schedule.py check --lanes 4 --edit $(SCHEDULE_BAD_EDIT) > $(SCHEDULE_BAD_DIR)/check.log 2>&1; \
+	  status=$$?; log=$(SCHEDULE_BAD_DIR)/check.log; \
+	  grep -v 'no schedule with' $$log | head -n 4; grep -A 2 '^LANES ' $$log; \
+	  test $$status = 1 && grep -q '^  LANES=4: bank [0-9] cycle [0-9]*: two lanes write X in one cycle: ' $$log && \
+	  grep -q '^  LANES=4: two lanes write X into one bank in 64 cycles over 64 subcarriers (none allowed)$$' $$log && \
+	  grep -Eq '^ +4 +16( +[0-9]+){6} +65$$' $$log && \
+	  grep -q '^  LANES=4: lane 3 writes X, which only lanes 0 and 1 may$$' $$log && \
+	  echo "schedule_bad: the check fails on X written by lane 3 and on the two X writes of each subcarrier alone" || \
+	  { echo "schedule_bad: the check did not fail as it should"; exit 1; }

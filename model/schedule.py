@@ -385,11 +385,12 @@ def parse_package(text):
 # tile check
 
 class Checker:
-    def __init__(self, lanes, params, table, schedule):
+    def __init__(self, lanes, params, table, schedule, single_x_writer):
         self.lanes = lanes
         self.params = params
         self.table = table
         self.schedule = schedule
+        self.single_x_writer = single_x_writer
         self.ii = params["ii"]
         self.violations = []
 
@@ -401,8 +402,10 @@ class Checker:
         runs = self.execute()
         self.element_latency = defaultdict(set)
         self.subcarrier_latency = set()
+        self.x_writes = defaultdict(list)
         for n in range(TILE):
             self.check_subcarrier(n, runs)
+        self.check_x_writes()
         return self.violations
 
     def check_conflicts(self):
@@ -495,6 +498,11 @@ class Checker:
         if len(last) != len(ELEMENTS):
             return
 
+        # File the register-file write of each element of X, at L7 of its last term
+        for element in X_ELEMENTS:
+            cycle, lane = last[element.name]
+            self.x_writes[(cycle + 7, n % banks)].append((lane, n, element.name))
+
         # Readiness of register-file entries
         ready = {}
         for j in range(4):
@@ -559,6 +567,24 @@ class Checker:
         if latency > SUBCARRIER_LIMIT:
             self.fail(f"{where}: weight write {latency} cycles after the R read")
 
+    def check_x_writes(self):
+        # Keep X on lanes 0 and 1 where one writer is required
+        # The register file's bank 1 write select is seen at the pins only for
+        # lanes 2 and 3 writing X, so this bound is what makes it unobservable.
+        if self.single_x_writer:
+            for lane in sorted({lane for writers in self.x_writes.values() for lane, _, _ in writers} - {0, 1}):
+                self.fail(f"lane {lane} writes X, which only lanes 0 and 1 may")
+
+        # Count the cycles in which two lanes write X into one bank
+        self.x_clashes = 0
+        for (cycle, bank), writers in sorted(self.x_writes.items()):
+            if len({lane for lane, _, _ in writers}) < 2:
+                continue
+            self.x_clashes += 1
+            if self.single_x_writer:
+                names = ", ".join(f"subcarrier {n} {name} on lane {lane}" for lane, n, name in writers)
+                self.fail(f"bank {bank} cycle {cycle}: two lanes write X in one cycle: {names}")
+
 
 def runs_w(runs, n):
     cycles = defaultdict(list)
@@ -586,6 +612,29 @@ def corrupt(table, fault, ii):
     return table
 
 
+def apply_edits(table, path, lanes):
+    # Each line "move LANES PHASE LANE PHASE LANE" moves one operation of the table, fields unchanged.
+    table = dict(table)
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        line = line.split("#")[0].strip()
+        if not line:
+            continue
+        words = line.split()
+        if len(words) != 6 or words[0] != "move" or not all(word.isdigit() for word in words[1:]):
+            raise SystemExit(f"{path}:{number}: not an edit: {line}")
+        edit_lanes, phase, lane, new_phase, new_lane = (int(word) for word in words[1:])
+        if edit_lanes != lanes:
+            continue
+        if (phase, lane) not in table:
+            raise SystemExit(f"{path}:{number}: LANES={lanes} has no operation in phase {phase} lane {lane}")
+        if (new_phase, new_lane) in table:
+            raise SystemExit(f"{path}:{number}: LANES={lanes} phase {new_phase} lane {new_lane} is taken")
+        table[(new_phase, new_lane)] = table.pop((phase, lane))
+        print(f"  LANES={lanes}: {path.name}: operation of phase {phase} lane {lane} moved to "
+              f"phase {new_phase} lane {new_lane}")
+    return table
+
+
 def span(values):
     if not values:
         return "not measured"
@@ -597,6 +646,8 @@ def main():
     parser.add_argument("action", choices=["gen", "check"])
     parser.add_argument("--lanes", type=int, nargs="*", default=sorted(II))
     parser.add_argument("--fault", choices=["bypass", "phase"])
+    parser.add_argument("--edit", type=Path)
+    parser.add_argument("--single-x-writer", type=int, nargs="*", default=[4])
     parser.add_argument("--package", type=Path, default=PACKAGE)
     args = parser.parse_args()
 
@@ -624,7 +675,10 @@ def main():
         table = tables.get(lanes, {})
         if args.fault:
             table = corrupt(table, args.fault, schedule.ii)
-        checker = Checker(lanes, params.get(lanes, schedule.params()), table, schedule)
+        if args.edit:
+            table = apply_edits(table, args.edit, lanes)
+        single = lanes in args.single_x_writer
+        checker = Checker(lanes, params.get(lanes, schedule.params()), table, schedule, single)
         violations = checker.run()
         for text in violations[:20]:
             print(f"  LANES={lanes}: {text}")
@@ -634,6 +688,10 @@ def main():
             print(f"  LANES={lanes}: {pair} {span(values)} cycles over {TILE} subcarriers")
         print(f"  LANES={lanes}: R read to weight write {span(checker.subcarrier_latency)} cycles "
               f"over {TILE} subcarriers")
+        writers = sorted({lane for entries in checker.x_writes.values() for lane, _, _ in entries})
+        print(f"  LANES={lanes}: X written by lanes {', '.join(str(lane) for lane in writers) or 'none'}")
+        print(f"  LANES={lanes}: two lanes write X into one bank in {checker.x_clashes} cycles over {TILE} "
+              f"subcarriers ({'none allowed' if single else 'not limited'})")
         p = checker.params
         element_worst = max((max(v) for v in checker.element_latency.values()), default="-")
         subcarrier_worst = max(checker.subcarrier_latency, default="-")
