@@ -97,4 +97,18 @@ foreach {interface clock patterns} $interfaces {
   puts $report $line
   puts $line
 }
+
+# Report the worst setup slack of the L6 result registers
+set l6_slacks {}
+foreach pin [get_pins $l6_result_pins] {
+  lappend l6_slacks [list [get_property $pin slack_max] [get_full_name $pin]]
+}
+if {$l6_slacks eq {}} {
+  puts "ERROR: no L6 result register matches $l6_result_pins"
+  exit 1
+}
+lassign [lindex [lsort -real -index 0 $l6_slacks] 0] l6_slack l6_pin
+set line [format "l6 pins %d worst_slack %.1f pin %s" [llength $l6_slacks] $l6_slack $l6_pin]
+puts $report $line
+puts $line
 close $report

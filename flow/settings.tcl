@@ -84,7 +84,7 @@ set place_density 0.60
 set wns_target -62.0
 # ECO 1 needs this much setup slack at every L6 result register (the L6 reserve)
 set l6_reserve 350.0
-set l6_result_pins {*lane_unit.result6*/D}
+set l6_result_pins {*lane_unit.result6*/D *lane_unit.saturated6*/D}
 set scan_enable_fanout 128
 # M6 and M7 keep more of their capacity, as no cell pin and few vias reach them
 # and M6 alone carries the wires across the macro bands.

@@ -14,6 +14,8 @@ LIMITS = {
     "element_latency_cycles": 9,
     "read_to_write_cycles": 44,
 }
+# The reserve is a floor, so a limit file may only raise it
+L6_RESERVE_PS = 350.0
 PHYSICAL_CELLS = ("TAPCELL", "FILLER", "DECAP")
 
 
@@ -52,7 +54,7 @@ class Table:
 
 # Read the limits, tightened by a limit file
 def read_limits(path):
-    limits = dict(LIMITS)
+    limits = dict(LIMITS, l6_reserve_ps=L6_RESERVE_PS)
     if path is None:
         return limits
     with open(path, "rb") as source:
@@ -60,6 +62,8 @@ def read_limits(path):
     for key, value in given.items():
         if key in ("port_skew_ps", "port_insertion_ps"):
             limits[key] = value
+        elif key == "l6_reserve_ps":
+            limits[key] = max(value, L6_RESERVE_PS)
         elif key in LIMITS and key != "utilisation_pct":
             limits[key] = min(value, LIMITS[key])
         else:
@@ -134,6 +138,8 @@ def read_port_clocks(path):
                 report["parasitics"] = words[1]
             elif words[0] == "clock":
                 report["trees"][words[1]] = (words[5] == "yes", int(words[3]))
+            elif words[0] == "l6":
+                report["l6"] = {"pins": int(words[2]), "slack": float(words[4]), "pin": words[6]}
             elif words[0] == "interface":
                 report["interfaces"][words[1]] = {
                     "clock": words[2], "registers": int(words[4]),
@@ -223,6 +229,17 @@ def main():
 
             table.add(f"port register clocks, {interface} ({figures['clock']}) at {report['corner']}",
                       limit_text, port_clock)
+
+        # Setup slack of the L6 result registers, the reserve that ECO 1 spends
+        if report["corner"] == "SS":
+            def l6_reserve(report=report):
+                if "l6" not in report:
+                    raise Unmeasurable(f"no l6 line in {path}")
+                l6 = report["l6"]
+                measured = f"{l6['slack']:.1f} ps worst of {l6['pins']} pins ({l6['pin']}), {report['parasitics']} parasitics"
+                return measured, l6["slack"] >= limits["l6_reserve_ps"]
+
+            table.add("L6 setup reserve at SS", f"at least {limits['l6_reserve_ps']:g} ps", l6_reserve)
 
     failures = table.show()
     print(f"check_targets: {len(table.rows) - failures} rows without failure, {failures} failed")
