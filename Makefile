@@ -13,6 +13,7 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
+include handoff/handoff.mk
 include checks.mk
 include eco/eco.mk
 
@@ -55,6 +56,7 @@ equivalence-flow: build/pnr/scan_stitch.v
 signoff:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory equivalence-final
+	$(MAKE) --no-print-directory pin_order
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/minv
 	$(MAKE) --no-print-directory checks
 

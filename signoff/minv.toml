@@ -50,3 +50,11 @@ reason = "the scan chains are stitched after placement; the RTL has the scan por
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "registers are word-wide and word-aligned, so the two low address bits are not decoded; SEQ and NONSEQ transfers are served alike, so htrans[0] is not read; no register has a bit above 19"
+
+[[rebuilt]]
+committed = "doc/pin_order.rst"
+built = "build/handoff/pin_order/pin_order.rst"
+
+[[rebuilt]]
+committed = "doc/pin_order.csv"
+built = "build/handoff/pin_order/pin_order.csv"
