@@ -11,7 +11,14 @@ gds = "build/eco1/final.gds"
 
 [frozen]
 start = "build/eco1/base/final.def"
-keep = ["pins", "outline", "clock_tree"]
+keep = ["pins", "pin_order", "outline", "clock_tree"]
+
+# Cells added plus cells moved at most 1% of the start's instances. The base
+# as closed has 53,038 (cells and macros, taps and fill aside), so 530.
+[[goal]]
+figure = "eco_disturbance"
+value = "cells_added + cells_moved"
+max = 530
 
 [[macro]]
 name = "fakeram7_64x256"
