@@ -5,7 +5,7 @@ CHECK_SEED ?= 1
 CELL_MODELS := $(CHECKS_DIR)/cells.v
 MEMORY_MODEL := rtl/models/fakeram7_64x256.sv
 
-.PHONY: scan_shift scan_shift_bad xcheck xcheck_bad xcheck_netlist reset_assertion reset_assertion_bad check_targets check_targets_bad checks checks_bad
+.PHONY: scan_shift scan_shift_bad scan_shift_spare_bad xcheck xcheck_bad xcheck_netlist reset_assertion reset_assertion_bad check_targets check_targets_bad checks checks_bad
 
 # Cell models of every threshold voltage
 $(CELL_MODELS): scripts/scan_shift.py
@@ -41,6 +41,21 @@ scan_shift_bad: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_MODELS)
 	  test $$(grep -c '^scan shift: chain .*PASS$$' $(SCAN_DIR)_bad/sim.log) = 14 && \
 	  echo "scan_shift_bad: the check fails on the swapped chain 5 and the cut chain 9 alone" || \
 	  { echo "scan_shift_bad: the check did not fail as it should"; exit 1; }
+
+# The check must fail on a spare flop that is neither on a chain nor tied, in a layout with spares
+scan_shift_spare_bad: $(SCAN_NETLIST) $(SCAN_CHAINS) $(CELL_MODELS)
+	rm -rf $(SCAN_DIR)_spare_bad
+	mkdir -p $(SCAN_DIR)_spare_bad
+	$(PYTHON) scripts/scan_shift.py bench --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --models $(CELL_MODELS) --memory-model $(MEMORY_MODEL) --seed $(CHECK_SEED) --out $(SCAN_DIR)_spare_bad \
+	  --bad-case tests/cases/scan_shift_spare_bad.txt > $(SCAN_DIR)_spare_bad/bench.log || { cat $(SCAN_DIR)_spare_bad/bench.log; exit 1; }
+	@cat $(SCAN_DIR)_spare_bad/bench.log
+	@$(call simulate_netlist,$(SCAN_DIR)_spare_bad/files.f,minv_scan_shift_tb,$(CHECK_SEED),$(SCAN_DIR)_spare_bad/sim.log); \
+	  status=$$?; grep '^scan shift' $(SCAN_DIR)_spare_bad/sim.log; \
+	  test $$status != 0 && grep -q '^scan shift: 1 scan flops of the netlist lie on no chain, FAIL$$' $(SCAN_DIR)_spare_bad/sim.log && \
+	  test $$(grep -c '^scan shift: chain .*PASS$$' $(SCAN_DIR)_spare_bad/sim.log) = 16 && \
+	  echo "scan_shift_spare_bad: the check fails on the untied spare flop alone" || \
+	  { echo "scan_shift_spare_bad: the check did not fail as it should"; exit 1; }
 
 # No control output unknown after reset, on the RTL
 XCHECK_DIR := $(CHECKS_DIR)/xcheck
@@ -107,6 +122,7 @@ reset_assertion_bad:
 
 # Targets that sign-off does not measure
 TARGETS_DEF ?= $(PNR_DIR)/final.def
+TARGETS_FLAGS ?=
 TARGETS_DIR := $(CHECKS_DIR)/targets/$(notdir $(basename $(TARGETS_DEF)))
 TARGETS_CORNERS := SS FF
 TARGETS_REPORTS := $(foreach corner,$(TARGETS_CORNERS),$(TARGETS_DIR)/port_clocks_$(corner).txt)
@@ -123,7 +139,7 @@ $(TARGETS_DIR)/port_clocks_%.txt: $(TARGETS_DEF) flow/report_port_clocks.tcl flo
 
 check_targets: $(TARGETS_DEF) $(TARGETS_REPORTS)
 	$(PYTHON) scripts/check_targets.py --def $(TARGETS_DEF) --floorplan-report $(PNR_DIR)/reports/floorplan.txt \
-	  --port-clocks $(TARGETS_REPORTS) --lanes $(LANES)
+	  --port-clocks $(TARGETS_REPORTS) --lanes $(LANES) $(TARGETS_FLAGS)
 
 # The check must fail on an SLVT limit below the share of the layout
 check_targets_bad: $(TARGETS_DEF)
@@ -138,7 +154,7 @@ check_targets_bad: $(TARGETS_DEF)
 # Every check, and each on its bad input
 checks: scan_shift xcheck xcheck_netlist reset_assertion check_targets
 
-checks_bad: scan_shift_bad xcheck_bad reset_assertion_bad check_targets_bad schedule_bad
+checks_bad: scan_shift_bad scan_shift_spare_bad xcheck_bad reset_assertion_bad check_targets_bad schedule_bad
 
 # The schedule check must fail on a table that gives X to lane 3 and has two lanes write X into one bank in one cycle
 SCHEDULE_BAD_DIR ?= $(CHECKS_DIR)/schedule_bad

@@ -157,6 +157,8 @@ def main():
     parser.add_argument("--lanes", type=int, required=True)
     parser.add_argument("--schedule", default="python3 model/schedule.py")
     parser.add_argument("--limits", help="limit file that tightens the specification's limits")
+    parser.add_argument("--rounding", action="store_true",
+                        help="the layout holds ECO 1's rounding, which spends the L6 reserve, so L6 slack need only be positive")
     args = parser.parse_args()
 
     try:
@@ -239,7 +241,11 @@ def main():
                 measured = f"{l6['slack']:.1f} ps worst of {l6['pins']} pins ({l6['pin']}), {report['parasitics']} parasitics"
                 return measured, l6["slack"] >= limits["l6_reserve_ps"]
 
-            table.add("L6 setup reserve at SS", f"at least {limits['l6_reserve_ps']:g} ps", l6_reserve)
+            if args.rounding:
+                table.add("L6 setup slack at SS, rounding in place", "at least 0 ps",
+                          lambda report=report: (l6_reserve(report)[0], report["l6"]["slack"] >= 0.0))
+            else:
+                table.add("L6 setup reserve at SS", f"at least {limits['l6_reserve_ps']:g} ps", l6_reserve)
 
     failures = table.show()
     print(f"check_targets: {len(table.rows) - failures} rows without failure, {failures} failed")

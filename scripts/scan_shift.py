@@ -166,6 +166,14 @@ def mutate(statements, instances, chains, case_path):
             set_si(name, open_net)
             declare.append(open_net)
             print(f"bad case: chain {chain} cut at the SI of cell {position} ({name})")
+        elif words[0] == "untie":
+            name = words[1]
+            if name not in instances:
+                raise NetlistError(f"{name} is not in the netlist")
+            open_net = f"scan_untied_{name}"
+            set_si(name, open_net)
+            declare.append(open_net)
+            print(f"bad case: SI of {name} taken off its tie")
         else:
             raise NetlistError(f"unknown edit {' '.join(words)} in {case_path}")
     result = ";".join(changed)
@@ -415,8 +423,18 @@ def write_bench_files(args):
         order = "in the listed order" if trace["cells"] == chains[chain]["cells"] else "NOT in the listed order"
         print(f"scan shift: chain {chain} trace: {len(trace['cells'])} cells, {trace['inverters']} inverters, "
               f"{trace['buffers']} buffers, {trace['gates']} scan gates, {order}")
-    missing = len(set(scan_cells) - traced)
-    print(f"scan shift: {len(traced)} of {len(scan_cells)} scan flops on a traced chain, {missing} on none")
+    # Spare flops lie on no chain until an ECO uses them: tied inputs, an unloaded output and a spare_ name
+    loaded = {net for instance in instances.values() for pin, net in instance["pins"].items() if pin not in OUTPUT_PINS}
+    tied = {net for net, (name, pin) in drivers.items() if re.match(r"TIE(LO|HI)x", instances[name]["master"])}
+    spares = set()
+    for name in set(scan_cells) - traced:
+        pins = instances[name]["pins"]
+        if name.lstrip("\\").startswith("spare_") and pins.get("QN", "") not in loaded and \
+                all(pins.get(pin, "") in tied for pin in ("D", "SI", "SE")):
+            spares.add(name)
+    missing = len(set(scan_cells) - traced - spares)
+    print(f"scan shift: {len(traced)} of {len(scan_cells)} scan flops on a traced chain, {len(spares)} unused spares, "
+          f"{missing} on none")
 
     # Write the bench and its file list
     window = max(chain["count"] for chain in chains.values()) + args.margin
