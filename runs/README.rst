@@ -90,8 +90,59 @@ macros, taps and fill.
      - 0 in 105 windows
      - 7,901
      - signoff.rst
+   * - hold changes A: scan chains grouped by clock branch
+     - 4
+     - GDS
+     - 0 (+28.5, the flow's figure)
+     - 0
+     - +10.7 ps at FF
+     - 0
+     - 0
+     - 7,731
+     - hold_buffers.rst
+   * - hold changes A and B: delay cells for hold
+     - 4
+     - GDS
+     - 0 (+25.8, the flow's figure)
+     - 0
+     - +10.3 ps at FF
+     - 0
+     - 0
+     - 7,641
+     - hold_buffers.rst
+   * - hold changes A and C: SRAM clock one tree level up
+     - 4
+     - GDS
+     - 0 (+29.5, the flow's figure)
+     - 0
+     - +10.1 ps at FF
+     - 0
+     - 0
+     - 7,658
+     - hold_buffers.rst
+   * - hold changes A, B and C
+     - 4
+     - GDS
+     - 0 (+18.5, the flow's figure)
+     - 0
+     - +10.3 ps at FF
+     - 0
+     - 0
+     - 7,603
+     - hold_buffers.rst
+   * - closed base (spare cells, hold changes), fifth whole sign-off
+     - 4
+     - SIGNOFF PASS; own checks failed at the scan shift (unused spare flops), passed after its fix
+     - 0 (+36.7)
+     - 0
+     - +10.0 ps at FF
+     - 0
+     - 0 in 105 windows
+     - 7,623
+     - signoff.rst
 
 Other records: sizing.rst (the lane count from the cell count),
-l6_reserve.rst (the L6 setup reserve of ECO 1) and eco1_trial.rst (trials of
-ECO 1 on the routed database of both base revisions). signoff.csv holds the
-figures that the sign-off command recorded in the fourth whole run.
+l6_reserve.rst (the L6 setup reserve of ECO 1), eco1_trial.rst (trials of
+ECO 1 on the routed database of both base revisions) and hold_buffers.rst (the
+hold buffers by cause). signoff.csv holds the figures that the sign-off
+command recorded in the fifth whole run.

@@ -2,7 +2,7 @@ Whole sign-off of the routed block
 ==================================
 
 The whole sign-off (``signoff run signoff/minv.toml``) ran twice on the first
-base revision and twice on the second, each time on the routed block at
+base revision, twice on the second and once on the base as closed, each time on the routed block at
 LANES = 4, in both modes and at the SS, TT and FF corners. The second base
 revision differs from the first in the reset synchronisers alone, which gained
 two plain stages so that each reset asserts at a clock edge (design review,
@@ -196,3 +196,93 @@ on the synthesised and final netlists, the final netlist proved equal to the
 RTL, and ``make check_targets`` gave an SLVT share of 5.63% and both fixed
 latencies at 7 and 40 cycles, with 46.02% utilisation at the floorplan.
 runs/signoff.csv now holds the figures of this run. The estimates and the drc sample are as in the second run.
+
+Fifth run: the closed base
+--------------------------
+
+The base as closed adds the spare cells and the three hold changes of
+runs/hold_buffers.rst to the second base revision; the RTL and the outline are
+unchanged. ``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of
+commit ae5ad72 with an empty build/ (40 minutes on 8 threads: synthesis, every
+layout stage, the final netlist proved equal to the RTL, the pin-order view,
+the whole sign-off and the project's checks).
+
+::
+
+    PASS  slack        48 of 48 items passed, 873 s
+    PASS  ir           2 of 2 items passed, 1784 s
+    PASS  drc          3 of 3 items passed, 1791 s
+            note: the deck ran on 105 of the die's 522 windows; --seed draws others
+    PASS  clocks       16 of 16 items passed, 2001 s
+    SIGNOFF PASS minv: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The project's checks then failed at the scan shift check, with ``4 scan flops
+of the netlist lie on no chain``: the four spare flops, which are in no chain
+until an ECO uses them. The check now passes by a flop with a spare_ name, tied
+inputs and no load, and fails on one taken off its tie (``make
+scan_shift_spare_bad``). ``make checks`` with that fix, on the same layout
+built again from the same files, passed every check: the scan shift through
+all 16 chains with the 4 unused spares, the four-state check on the RTL and
+the final netlist, the reset assertion check, and check_targets (SLVT 7.36%,
+L6 reserve 432.7 ps, latencies 7 and 40 cycles).
+
+.. list-table:: Worst slack of the fifth run (ns)
+   :header-rows: 1
+
+   * - mode
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - func
+     - 0.037
+     - 0.030
+     - 0.245
+     - 0.017
+     - 0.324
+     - 0.010
+   * - shift
+     - 5.807
+     - 0.030
+     - 6.099
+     - 0.017
+     - 6.261
+     - 0.010
+
+.. list-table:: Figures of the fourth and fifth runs
+   :header-rows: 1
+
+   * - figure
+     - fourth run (second base)
+     - fifth run (closed base)
+   * - cells routed (taps and fill aside)
+     - 55,528
+     - 53,028 (194 spares and 25 ties among them)
+   * - cell area
+     - 7,900.9 um\ :sup:`2`
+     - 7,622.5 um\ :sup:`2`
+   * - clock skew, latency, slew
+     - 30.5 ps, 256 ps, 33.3 ps
+     - 44.5 ps, 236 ps, 35.1 ps
+   * - port skew
+     - 18.0 ps
+     - 34.6 ps
+   * - power in the workload run
+     - 81.4 mW
+     - 81.3 mW, 62.9 mW of it in the SRAMs
+   * - static IR drop
+     - 1.24% (8.6 mV)
+     - 1.32% (9.3 mV)
+   * - wire length
+     - 994,210 um
+     - 996,942 um, 0 router markers
+   * - mutants
+     - 29 of 30, 17 of 20
+     - 29 of 30, 17 of 20 (survivors 2, 94, 96 and 110, see the testbench description)
+
+Skew and port skew grew. The SRAMs are now clocked one tree level ahead of
+their registers, and the QR write and detector ports reach SRAM pins, so this
+is the likely cause; it was not traced further. Both stay within the clocks
+check's bounds. runs/signoff.csv holds the figures of this run.
