@@ -360,6 +360,70 @@ irq is registered on hclk from the core interrupt level through a two-flop
 synchroniser, so it follows IRQ_STATUS and IRQ_ENABLE after two to three hclk
 cycles.
 
+ECO revision
+~~~~~~~~~~~~
+
+The ECO revision reads 0x02 in the revision field of ID, where the base
+revision reads 0x01, so that firmware can tell the two apart. It rounds the
+lane results half to even (specification, section "Lane arithmetic") and adds
+an ill-conditioned flag with its interrupt enable. The register table above
+holds for the ECO revision apart from these bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - meaning
+   * - 0x04
+     - STATUS
+     - 5 ILL_CONDITIONED
+     - sticky, write one to clear
+     - a diagonal entry of R with bits 15:10 all zero has entered the reciprocal unit
+   * - 0x0C
+     - IRQ_ENABLE
+     - 1 ILL_CONDITIONED_EN
+     - read and write
+     - irq also follows STATUS.ILL_CONDITIONED
+   * - 0x10
+     - ID
+     - 15:8 revision (0x02)
+     - read only
+     - identifies the ECO revision
+
+Each diagonal entry (r00, r11, r22 or r33) that enters the reciprocal unit with
+a value below 1024, zero included, sets ILL_CONDITIONED. The unit takes all
+four diagonal entries of every subcarrier that a command processes, for issued
+and AHB-started commands alike and for tiles of any length, short tiles
+included. Subcarriers above the command's count are not read and cannot set
+the bit. Where a factor read meets a QR write, the entries of that subcarrier
+are unspecified, and so is whether they set the bit.
+
+The bit is set before the command that read the entry completes. A read of
+STATUS that starts after that command's cmpl_valid pulse, or after its
+completion has set IRQ_STATUS.TILE_DONE, therefore returns it as one, and a
+read while the command runs may return either value.
+
+A write of one to STATUS bit 5 clears ILL_CONDITIONED, and a write of zero
+leaves it. Where an entry sets the bit in the cycle in which a write of one
+clears it, the bit is set, as for the other sticky bits. A write to IRQ_ENABLE
+loads TILE_DONE_EN and ILL_CONDITIONED_EN together from its bits 0 and 1.
+
+The core interrupt level of the ECO revision is::
+
+    (TILE_DONE and TILE_DONE_EN) or (ILL_CONDITIONED and ILL_CONDITIONED_EN)
+
+It reaches irq through the same register and synchroniser as in the base, so
+irq follows ILL_CONDITIONED and ILL_CONDITIONED_EN after two to three hclk
+cycles as well.
+
+A core reset clears ILL_CONDITIONED and ILL_CONDITIONED_EN, like every
+register of minv_regs. A fabric reset alone leaves both bits as they are. irq
+is low while the fabric domain is in reset and follows the core interrupt level
+again after the release.
+
 Resets
 ------
 
