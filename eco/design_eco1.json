@@ -42,7 +42,8 @@
       "+test=queue +cases=build/eco1/cases",
       "+test=conflicts +cases=build/eco1/cases",
       "+test=passthrough +cases=build/eco1/cases",
-      "+test=detector +cases=build/eco1/cases"
+      "+test=detector +cases=build/eco1/cases",
+      "+test=flag_race +cases=build/eco1/cases"
     ]
   },
   "spec": "doc/specification.rst",
