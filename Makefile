@@ -16,6 +16,8 @@ include flow/flow.mk
 include handoff/handoff.mk
 include checks.mk
 include eco/eco.mk
+include eco/eco2.mk
+include eco/eco2_bench.mk
 
 # Schedule tables and vectors
 schedule:

@@ -2,8 +2,10 @@ include = "signoff/minv.limits.toml"
 design = "eco/design_eco1.json"
 
 # The reference netlist is the base synthesis with the gate patch of the
-# layout. The flat synthesis of the patched RTL builds the lane 3 multiplier
-# differently, and equiv leaves 27 of its registers undecided against it.
+# layout, which the project proves equal to the patched RTL (make
+# eco1-equivalence). The flat synthesis of the patched RTL builds the lane 3
+# multiplier differently, and equiv leaves 27 of its registers undecided
+# against it.
 [files]
 synth = "build/eco1/synth_patched.v"
 def = "build/eco1/final.def"
