@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
 CONFIG := signoff/minv.toml
 
-.PHONY: all signoff schedule vectors model-test generated-check bench mutants ci-signoff early equivalence-flow equivalence-final ci clean
+.PHONY: all signoff signoff-base signoff-eco1 signoff-eco2 schedule vectors model-test generated-check bench mutants ci-signoff early equivalence-flow equivalence-final ci clean
 
 all: place
 
@@ -54,13 +54,35 @@ FINAL_IGNORED_CELLS := $(TAP_CELLS)
 equivalence-flow: build/pnr/scan_stitch.v
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=build/pnr/scan_stitch.v EQ_NAME=flow EQ_IGNORED_CELLS=$(TAP_CELLS)
 
-# Whole sign-off: every stage to GDS, the sign-off command and the project's own checks
+# Whole sign-off of the base and both ECOs: every stage to GDS, the sign-off
+# command and the project's own checks at each level
 signoff:
+	$(MAKE) --no-print-directory signoff-base
+	$(MAKE) --no-print-directory signoff-eco1
+	$(MAKE) --no-print-directory signoff-eco2
+
+signoff-base:
 	$(MAKE) --no-print-directory gds
 	$(MAKE) --no-print-directory equivalence-final
 	$(MAKE) --no-print-directory pin_order
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/minv
 	$(MAKE) --no-print-directory checks
+
+# ECO 1 on a copy of the routed base
+signoff-eco1:
+	$(MAKE) --no-print-directory eco1-base
+	$(MAKE) --no-print-directory eco1-rtl $(ECO1_VECTORS) $(ECO1_DIR)/synth_patched.v eco1 eco1-gds
+	$(MAKE) --no-print-directory eco1-equivalence
+	$(SIGNOFF) run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/minv_eco1
+	$(MAKE) --no-print-directory eco1-checks eco1-changes
+
+# ECO 2 on a copy of the ECO 1 layout
+signoff-eco2:
+	$(MAKE) --no-print-directory eco2-base
+	$(MAKE) --no-print-directory eco2-rtl eco2-tb $(ECO2_VECTORS) eco2 eco2-gds
+	$(MAKE) --no-print-directory eco2-equivalence
+	$(SIGNOFF) run $(ECO2_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/minv_eco2
+	$(MAKE) --no-print-directory eco2-checks eco2-changes
 
 # Equivalence of the final netlist
 equivalence-final: build/pnr/final.v

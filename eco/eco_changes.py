@@ -50,6 +50,16 @@ def read_def(path):
     return cells, nets
 
 
+# A spare of the place stage, by its name; the update names new cells after spares with a suffix
+SPARE = re.compile(r"^spare_[a-z]+[0-9]*_[a-z0-9]+_[0-9]+$")
+OUTPUT_PINS = {"Y", "QN", "Q", "L", "H"}
+
+
+def driving(name, pins, nets):
+    """Whether an instance's output drives some other pin."""
+    return any(pin in OUTPUT_PINS and len(nets[net]["pins"]) > 1 for pin, net in pins.get(name, ()))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True, help="DEF of the start")
@@ -86,7 +96,7 @@ def main():
         if (x, y) != (start_x, start_y):
             counts["moved"] += 1
             rows.append(("moved", name, master, start_master, x, y))
-        if name.startswith("spare_") and start_pins.get(name) != result_pins.get(name):
+        if SPARE.match(name) and driving(name, result_pins, result_nets) and not driving(name, start_pins, start_nets):
             counts["spares used"] += 1
             rows.append(("spare used", name, master, start_master, x, y))
     for name, (master, x, y, orient) in sorted(start_cells.items()):
