@@ -92,7 +92,11 @@ equivalence-final: build/pnr/final.v
 ci:
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory generated-check
+	$(MAKE) --no-print-directory schedule_bad
 	$(MAKE) --no-print-directory ci-signoff
+	$(MAKE) --no-print-directory eco2-patch-check eco2-patch-check-bad
+	$(MAKE) --no-print-directory eco1-bench eco1-bench-bad
+	$(MAKE) --no-print-directory eco2-bench eco2-bench-bad
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory scan_stitch
 	$(MAKE) --no-print-directory equivalence-flow
