@@ -140,9 +140,40 @@ macros, taps and fill.
      - 0 in 105 windows
      - 7,623
      - signoff.rst
+   * - ECO 1 on the closed base, first sign-off run
+     - 4
+     - stopped: structure failed (15 unread AHB inputs not allowed in the ECO configuration, 16 spare inputs undriven)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - 7,664
+     - eco_revision.rst
+   * - ECO 1 on the closed base, whole sign-off
+     - 4
+     - SIGNOFF PASS
+     - 0 (+36.3)
+     - 0
+     - +10.0 ps at FF
+     - 0
+     - 0 in 105 windows
+     - 7,664
+     - eco_revision.rst
+   * - ECO 2 on ECO 1, whole sign-off (ECO revision)
+     - 4
+     - SIGNOFF PASS
+     - 0 (+36.3)
+     - 0
+     - +10.0 ps at FF
+     - 0
+     - 0 in 105 windows
+     - 7,667
+     - eco_revision.rst
 
 Other records: sizing.rst (the lane count from the cell count),
 l6_reserve.rst (the L6 setup reserve of ECO 1), eco1_trial.rst (trials of
-ECO 1 on the routed database of both base revisions) and hold_buffers.rst (the
-hold buffers by cause). signoff.csv holds the figures that the sign-off
-command recorded in the fifth whole run.
+ECO 1 on the routed database of both base revisions), hold_buffers.rst (the
+hold buffers by cause) and eco_revision.rst (the two ECOs on the closed
+base). signoff.csv holds the figures that the sign-off command recorded in the
+fifth whole run and in the whole runs of both ECOs.

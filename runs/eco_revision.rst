@@ -1,0 +1,218 @@
+ECO revision on the closed base
+===============================
+
+The ECO revision is ECO 1 (round half to even at each lane's L6 output)
+applied to the routed base as closed, then ECO 2 (STATUS.ILL_CONDITIONED and
+its interrupt enable) applied to the routed ECO 1 layout. Both ran as
+scripted stages (``make eco1``, ``make eco2``) on copies of their start, from
+the base of the fifth whole sign-off run, with the commit that adds this
+record.
+
+Gate patches
+------------
+
+eco/eco1_netlist.py adds 385 cells to the base netlist, about 96 a lane, and
+rewires 132 instances (the L6 data and saturation gates and registers). It
+gives 112 of the new cells to spares of the same kind in their lane's group.
+eco/eco2_netlist.py adds 49 cells to the ECO 1 netlist, the two new scan
+flops among them, rewires six pins and gives 10 gates to the spares of
+minv_regs. The new flops keep the names that synthesis gives the RTL
+registers, so that the proofs pair them by name, and the spare flops stay
+unused. Both flops are clocked by clknet_leaf_34_clk, the ungated leaf that
+clocks every STATUS and TILE_DONE flop, and are inserted into chain 13 after
+regs.status[1], which grows from 457 to 459 cells.
+
+Layout stages
+-------------
+
+Each stage wires the spares that its patch names, hands the patched netlist
+to the layout tool's netlist update, routes in detail and fills. The update
+keeps the cells that still serve and builds other logic from new cells named
+after the instance they stand for. It kept 44 of the 112 spares of ECO 1 and
+none of the 10 of ECO 2, and built the function of the others from new
+cells. The stage ties those spares low again, repeating its search, as a
+spare that loads only unused spares is unused too. A first ECO 1 sign-off
+run, on a stage that searched once, failed structure with 16 spare inputs
+left undriven; it was stopped and the stage fixed.
+
+.. list-table:: Instances and nets touched (``make eco1-changes eco2-changes``)
+   :header-rows: 1
+
+   * - change
+     - ECO 1 against the base
+     - ECO 2 against ECO 1
+     - ECO revision against the base
+   * - instances of the start (taps and fill aside)
+     - 53,038
+     - 53,377
+     - 53,038
+   * - added
+     - 342
+     - 34
+     - 376
+   * - removed
+     - 3
+     - 0
+     - 3
+   * - resized
+     - 0
+     - 0
+     - 0
+   * - moved
+     - 0
+     - 0
+     - 0
+   * - spares put to use
+     - 44
+     - 0
+     - 44
+   * - nets rerouted or added
+     - 779
+     - 101
+     - 879
+   * - added or moved, share of the start (limit 1%)
+     - 0.64%
+     - 0.06%
+     - 0.71%
+
+The full lists are written to build/eco1/reports/eco1_touched.tsv,
+build/eco2/reports/eco2_touched.tsv and build/eco2/reports/revision_touched.tsv.
+Both stages ended with no router marker. The worst L6 setup slack at SS fell
+from 432.7 ps in the base to 306.0 ps with the rounding in place, and ECO 2
+left it there.
+
+Equivalence
+-----------
+
+Each ECO layout is proved equal to its patched RTL through a chain of proofs
+(``make eco1-equivalence``, ``make eco2-equivalence``), every point decided:
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - ECO 1 points
+     - ECO 2 points
+   * - patched RTL against the guide synthesis
+     - 3,493
+     - 3,493
+   * - guide synthesis against the gate-patched netlist
+     - 17,381 (the base synthesis with the ECO 1 patch)
+     - 17,385 (the ECO 1 layout's netlist with the ECO 2 patch)
+   * - gate-patched netlist against the layout's netlist
+     - 17,381
+     - 31,253
+
+The four flops without a partner in the ECO 1 proofs are the unused spare
+flops.
+
+Own checks
+----------
+
+``make eco1-checks`` and ``make eco2-checks`` passed on the two layouts: the
+scan shift through all 16 chains (chain 13 with 459 cells in ECO 2), the
+four-state check on each patched RTL and on each layout's netlist, the reset
+assertion check, and check_targets with SLVT at 7.31%, both latencies at 7
+and 40 cycles and L6 setup slack of 306.0 ps, positive as the spent reserve
+requires.
+
+Sign-off of ECO 1
+-----------------
+
+``signoff run signoff/minv_eco1.toml --record`` on the ECO 1 layout (37
+minutes on 8 threads)::
+
+    PASS  frozen       4 of 4 items passed, 545 s
+    PASS  equiv        6 of 6 items passed, 344 s
+    PASS  rtl          7 of 7 items passed, 1054 s
+    PASS  slack        48 of 48 items passed, 971 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS minv_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check found pins, pin order, outline and clock tree unchanged and
+counted 342 cells added, 3 removed, 0 moved and 778 nets rerouted, so the
+goal eco_disturbance (cells added plus moved, at most 530) stands at 342.
+Worst slack: setup +36.3, +245.6 and +323.7 ps at SS, TT and FF, hold +30.5,
++17.0 and +10.0 ps. IR drop 1.32%, power 81.4 mW, 53,367 cells. The mutant
+draw of the ECO 1 configuration caught 28 of 30 general and 17 of 20 control
+mutants. Besides the four survivors of the base (tb/README.rst) it left 28,
+``g_lane[2].lane_unit.sticky_re5`` stuck at 1. It shows only on an exact tie
+with an even truncated value, which the rounding vectors never gave. Two
+directed subcarriers of random_eco.hex now give every weight such ties in
+both parts and on every lane. The same draw (``--only mutants``, after the
+whole run) then caught 29 of 30 and 17 of 20, with the four survivors of the
+base alone. The whole runs of both ECO configurations ran on the vectors
+before this change.
+
+Sign-off of ECO 2
+-----------------
+
+``signoff run signoff/minv_eco2.toml --record`` on the ECO 2 layout, the ECO
+revision (38 minutes on 8 threads)::
+
+    PASS  bench        16 of 16 items passed, 123 s
+    PASS  frozen       5 of 5 items passed, 476 s
+            note: clock_tree: frozen.except allows 2 changes
+    PASS  gatesim      24 of 24 items passed, 1118 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS minv_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check against the ECO 1 layout found pins, pin order and outline
+unchanged and the clock tree changed only by the two new flops that the
+configuration excepts, and counted 34 cells added, none moved and 101 nets
+rerouted (goal eco_disturbance 34, at most 533). gatesim ran the twelve bench
+runs, ill_conditioned among them, on the ECO 2 netlist. Worst slack: setup
++36.3, +244.7 and +323.7 ps at SS, TT and FF, hold +29.6, +17.0 and +10.0 ps.
+IR drop 1.32%, power 81.4 mW, 53,401 cells.
+
+The mutant draw of the whole run, on the vectors before the tie cases, caught
+28 of 30 general and 18 of 20 control mutants, with 28 among the survivors as
+in ECO 1.
+
+.. list-table:: The three layouts in their whole sign-off runs
+   :header-rows: 1
+
+   * - figure
+     - base (fifth run)
+     - ECO 1
+     - ECO 2 (ECO revision)
+   * - setup SS, TT, FF (ps)
+     - +36.7, +244.7, +324.1
+     - +36.3, +245.6, +323.7
+     - +36.3, +244.7, +323.7
+   * - hold SS, TT, FF (ps)
+     - +30.3, +17.0, +10.0
+     - +30.5, +17.0, +10.0
+     - +29.6, +17.0, +10.0
+   * - cells routed (taps and fill aside)
+     - 53,028
+     - 53,367
+     - 53,401
+   * - cell area (um\ :sup:`2`)
+     - 7,622.5
+     - 7,663.9
+     - 7,667.3
+   * - static IR drop
+     - 1.32%
+     - 1.32%
+     - 1.32%
+   * - power in the workload run (mW)
+     - 81.3
+     - 81.4
+     - 81.4
+   * - clock skew, port skew (ps)
+     - 44.5, 34.6
+     - 44.4, 34.6
+     - 44.4, 34.6
+   * - L6 setup slack at SS (ps)
+     - 432.7 (the reserve)
+     - 306.0
+     - 306.0
+   * - verdict
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+
+runs/signoff.csv now holds the figures of the ECO 1 and ECO 2 runs beside the
+base's. The figures through the SRAMs, the power and the IR drop are estimates,
+as for the base.
