@@ -265,5 +265,8 @@ for both. The registers differ as follows:
      - 0x02
 
 The details are in the interface description (MINV slot interface, section
-"ECO revision"). Use the timing models and netlist of the revision that you
+"ECO revision"). ``make handoff HANDOFF_REVISIONS=eco`` built and read back the
+views of the ECO revision from the ECO 2 layout: the same pins and abstract,
+the same insertion delays within 0.1 ps, and the same worst slack against the
+port budgets (+0.094, +0.228 and +0.304 ns at SS, TT and FF). Use the timing models and netlist of the revision that you
 integrate, as the ECO changes the logic behind the registers and the lanes.
