@@ -197,3 +197,19 @@ hold_report: $(PNR_DIR)/final.def
 
 pass_through_report: $(PNR_DIR)/final.def
 	$(PYTHON) scripts/report_pass_through.py --def $(PNR_DIR)/final.def --macro-lef $(GDS_PLATFORM)/lef/fakeram7_64x256.lef
+
+# An ECO layout's floorplan against the base's, and the check's failure on a layout with a turned macro
+.PHONY: check_floorplan_eco check_floorplan_eco_bad
+FLOORPLAN_ECO_DEF ?= build/eco2/final.def
+
+check_floorplan_eco: $(FLOORPLAN_ECO_DEF) $(PNR_DIR)/final.def
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_ECO_DEF) --base-def $(PNR_DIR)/final.def
+
+check_floorplan_eco_bad: $(PNR_DIR)/final.def
+	@mkdir -p $(PNR_DIR)
+	@$(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --base-def $(PNR_DIR)/final.def \
+	  > $(PNR_DIR)/check_floorplan_eco_bad.log 2>&1; \
+	  status=$$?; cat $(PNR_DIR)/check_floorplan_eco_bad.log; \
+	  test $$status = 1 && grep -q '^FAIL macro places' $(PNR_DIR)/check_floorplan_eco_bad.log && \
+	  echo "check_floorplan_eco_bad: the check fails on the turned macro" || \
+	  { echo "check_floorplan_eco_bad: the check did not fail as it should"; exit 1; }

@@ -114,7 +114,11 @@ scan shift through all 16 chains (chain 13 with 459 cells in ECO 2), the
 four-state check on each patched RTL and on each layout's netlist, the reset
 assertion check, and check_targets with SLVT at 7.31%, both latencies at 7
 and 40 cycles and L6 setup slack of 306.0 ps, positive as the spent reserve
-requires.
+requires. The floorplan check, run on each ECO layout against the base's final
+DEF (``make check_floorplan_eco``), found every macro at its place and
+orientation in the base, and the outline, pins, halos and routing layers as
+frozen; it fails on the layout of tests/cases/floorplan_bad.def, whose macro
+is turned (``make check_floorplan_eco_bad``).
 
 Sign-off of ECO 1
 -----------------

@@ -313,6 +313,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="placed layout")
     parser.add_argument("--floorplan-def", help="layout after the scan swap, for the utilisation")
     parser.add_argument("--chains", help="chain order written by the stitch")
+    parser.add_argument("--base-def", help="final layout of the base, whose floorplan an ECO layout keeps")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--limits", default="signoff/minv.limits.toml")
@@ -687,6 +688,30 @@ def main():
         if problems:
             raise CheckError(f"{len(problems)} outputs, such as {problems[0]}")
         return f"{outputs} spare outputs drive nothing but their own group's spares"
+
+    # Hold every macro to its place in the base
+    def macro_places():
+        base = read_def(args.base_def)
+        base_macros = {name: c for name, c in base["components"].items() if c["master"] == macro_master}
+        if set(base_macros) != set(macros):
+            raise CheckError(f"{len(macros)} macros against {len(base_macros)} in the base, or other names")
+        moved = [name for name, c in macros.items()
+                 if (c["location"], c["orient"]) != (base_macros[name]["location"], base_macros[name]["orient"])]
+        if moved:
+            raise CheckError(f"{len(moved)} macros moved or turned since the base, {moved[0]} the first")
+        return f"{len(macros)} macros at their places and orientations in {args.base_def}"
+
+    # An ECO layout keeps the floorplan of the base, while its spares and chains have changed
+    if args.base_def is not None:
+        print("ECO layout: the spare and chain checks are left out, as the ECO uses spares and lengthens a chain; "
+              "the scan shift check and the sign-off's frozen check cover them")
+        for name, check in (("frozen outline", outline), ("macro places", macro_places), ("halos", halos),
+                            ("pin sides", pin_sides), ("pin blockages", pin_blockages),
+                            ("macro orientation", orientation), ("macros facing channels", facing),
+                            ("channel widths", channels), ("routing layers", layers)):
+            checker.run(name, check)
+        print(f"check_floorplan: {checker.count - checker.failures} passed, {checker.failures} failed")
+        return 1 if checker.failures else 0
 
     checker.run("utilisation", utilisation)
     checker.run("aspect", aspect)
