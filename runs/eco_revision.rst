@@ -171,7 +171,9 @@ IR drop 1.32%, power 81.4 mW, 53,401 cells.
 
 The mutant draw of the whole run, on the vectors before the tie cases, caught
 28 of 30 general and 18 of 20 control mutants, with 28 among the survivors as
-in ECO 1.
+in ECO 1. With the tie cases the same draw (``signoff run
+signoff/minv_eco2.toml --only mutants``) caught 29 of 30 and 18 of 20, the
+survivors being 2, 94 and 96 of the base.
 
 .. list-table:: The three layouts in their whole sign-off runs
    :header-rows: 1
