@@ -20,7 +20,7 @@ Revisions
      - the frozen RTL at LANES = 4, truncation at each lane's L6 output, STATUS bit 5 and IRQ_ENABLE bit 1
        reserved, ID revision 0x01, 194 spare cells
      - ``make gds`` (build/pnr)
-     - fifth whole run of signoff/minv.toml, SIGNOFF PASS, from an empty build/ at commit ae5ad72; the same
+     - fifth and sixth whole runs of signoff/minv.toml, SIGNOFF PASS, from an empty build/ (ae5ad72, a85b3d8); the same
        configuration with ``--release``, SIGNOFF PASS with 30 checks
    * - ECO
      - ECO 1 (round half to even at each lane's L6 output) and ECO 2 (STATUS.ILL_CONDITIONED, IRQ_ENABLE

@@ -140,6 +140,16 @@ macros, taps and fill.
      - 0 in 105 windows
      - 7,623
      - signoff.rst
+   * - closed base, sixth whole sign-off, make signoff-base from an empty build/
+     - 4
+     - SIGNOFF PASS, every own check passed
+     - 0 (+36.7)
+     - 0
+     - +10.0 ps at FF
+     - 0
+     - 0 in 105 windows
+     - 7,623
+     - signoff.rst
    * - ECO 1 on the closed base, first sign-off run
      - 4
      - stopped: structure failed (15 unread AHB inputs not allowed in the ECO configuration, 16 spare inputs undriven)

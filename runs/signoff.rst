@@ -2,7 +2,7 @@ Whole sign-off of the routed block
 ==================================
 
 The whole sign-off (``signoff run signoff/minv.toml``) ran twice on the first
-base revision, twice on the second and once on the base as closed, each time on the routed block at
+base revision, twice on the second and twice on the base as closed, each time on the routed block at
 LANES = 4, in both modes and at the SS, TT and FF corners. The second base
 revision differs from the first in the reset synchronisers alone, which gained
 two plain stages so that each reset asserts at a clock edge (design review,
@@ -286,3 +286,28 @@ Skew and port skew grew. The SRAMs are now clocked one tree level ahead of
 their registers, and the QR write and detector ports reach SRAM pins, so this
 is the likely cause; it was not traced further. Both stay within the clocks
 check's bounds. runs/signoff.csv holds the figures of this run.
+
+Sixth run: the closed base from an empty build
+----------------------------------------------
+
+``make signoff-base`` ran again on a clean checkout of commit a85b3d8, with an
+empty build/ and without ``--record`` (50 minutes on 8 threads, beside other
+jobs): synthesis, every layout stage, the final netlist proved equal to the
+RTL (3,493 points, none open), the pin-order view, the whole sign-off and the
+project's checks, in one run.
+
+::
+
+    PASS  slack        48 of 48 items passed, 1035 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS minv: 30 passed; not applicable: frozen, antenna, levels, faults
+    scan shift: 6924 of 6928 scan flops on a traced chain, 4 unused spares, 0 on none
+    scan shift: PASS, 16 chains
+    check_targets: L6 setup reserve at SS: 432.7 ps worst of 132 pins (g_lane[3].lane_unit.result6[11]$_DFF_P_/D), extracted parasitics, PASS
+    check_targets: 15 rows without failure, 0 failed
+
+The layout and every figure equal those of the fifth run, so the record check
+passed against runs/signoff.csv. The four-state check passed on the RTL and the
+final netlist, and the reset assertion check on the synthesised and final
+netlists. The same configuration with ``--release``, run on the fifth run's
+layout, also ended in SIGNOFF PASS with 30 checks.
