@@ -14,32 +14,32 @@ minv,synth_cells,43968
 minv,timed_endpoints,34638
 minv,wire_length_um,996942
 minv_eco1,bench_tile_cycles,1024
-minv_eco1,cell_area_um2,7663.86
+minv_eco1,cell_area_um2,7655.84
 minv_eco1,core_area_um2,48704
 minv_eco1,die_area_um2,50682.4
-minv_eco1,eco_disturbance,342
+minv_eco1,eco_disturbance,273
 minv_eco1,excepted_endpoints,498
 minv_eco1,exceptions,14
 minv_eco1,hold_slack_ns,0.009955
 minv_eco1,max_delays_ns,13.75
 minv_eco1,period_ns,1.25
-minv_eco1,power_mw,81.3528
-minv_eco1,setup_slack_ns,0.036329
+minv_eco1,power_mw,81.3492
+minv_eco1,setup_slack_ns,0.036717
 minv_eco1,synth_cells,44353
 minv_eco1,timed_endpoints,34638
-minv_eco1,wire_length_um,1.00106e+06
+minv_eco1,wire_length_um,1.00102e+06
 minv_eco2,bench_tile_cycles,1024
-minv_eco2,cell_area_um2,7667.34
+minv_eco2,cell_area_um2,7659.5
 minv_eco2,core_area_um2,48704
 minv_eco2,die_area_um2,50682.4
-minv_eco2,eco_disturbance,34
+minv_eco2,eco_disturbance,35
 minv_eco2,excepted_endpoints,506
 minv_eco2,exceptions,14
 minv_eco2,hold_slack_ns,0.009955
 minv_eco2,max_delays_ns,13.75
 minv_eco2,period_ns,1.25
-minv_eco2,power_mw,81.3572
-minv_eco2,setup_slack_ns,0.036329
-minv_eco2,synth_cells,53406
+minv_eco2,power_mw,81.3556
+minv_eco2,setup_slack_ns,0.036717
+minv_eco2,synth_cells,53336
 minv_eco2,timed_endpoints,34646
-minv_eco2,wire_length_um,1.00168e+06
+minv_eco2,wire_length_um,1.00187e+06
