@@ -36,7 +36,7 @@ exist yet.
      - Round-half-to-even of 0x1234.8 gives 0x1234 and of 0x1234.C gives 0x1235, but the truncating base drops the low bits, so L6 has nothing to decide from. Rebuilding them in the ECO costs about the whole 1% budget.
      - high
      - The base registers a guard and a sticky bit for each I and Q lane output at L5, kept through synthesis and scanned (specification, ECO provisions).
-     - The placed netlist holds the 16 (4 x LANES) guard and sticky flops in its scan chains. The trial ECO 1 added 370 cells and removed 2 (0.60%) on the first base revision and 386 and 3 (0.63%) on the second, each with no new flop, frozen pins, outline and clock tree, and the sign-off's rtl check against the patched RTL passed (runs, Trials of ECO 1). On the closed base ECO 1 added 342 cells and removed 3 (0.64%), with no new flop (runs, ECO revision on the closed base).
+     - The placed netlist holds the 16 (4 x LANES) guard and sticky flops in its scan chains. The trial ECO 1 added 370 cells and removed 2 (0.60%) on the first base revision and 386 and 3 (0.63%) on the second, each with no new flop, frozen pins, outline and clock tree, and the sign-off's rtl check against the patched RTL passed (runs, Trials of ECO 1). On the closed base ECO 1 added 273 cells and removed 4 (0.51%), with no new flop (runs, ECO revision on the closed base).
    * - DR-5
      - Three facing pairs with 25 um channels take 274.5 um of a core that 6,200 um\ :sup:`2` of cells make 275 um wide, and channels chosen after the freeze cannot grow.
      - high
@@ -46,7 +46,7 @@ exist yet.
      - A prefix incrementer with carry-in and re-saturation is about 240 ps in LVT at SS, so a base with 150 ps of L6 slack fails ECO 1, and the 9-cycle loop cannot take a stage.
      - medium
      - At least 350 ps of SS slack at every L6 result register, then the synthesised ECO 1 L6 delay plus 5%.
-     - The L6 delay study (210 ps, so the 350 ps floor holds). First base revision: 483 ps at the placed and 467.5 ps at the routed L6 result registers, and 304.9 ps after the trial ECO 1. Second base revision: 429.6 ps placed, 437.8 ps routed, and 292.2 ps after the trial ECO 1 (runs, Trials of ECO 1). Closed base: 432.7 ps routed (``make check_targets``) and 306.0 ps after ECO 1 (runs, ECO revision on the closed base).
+     - The L6 delay study (210 ps, so the 350 ps floor holds). First base revision: 483 ps at the placed and 467.5 ps at the routed L6 result registers, and 304.9 ps after the trial ECO 1. Second base revision: 429.6 ps placed, 437.8 ps routed, and 292.2 ps after the trial ECO 1 (runs, Trials of ECO 1). Closed base: 432.7 ps routed (``make check_targets``) and 375.9 ps after ECO 1 (runs, ECO revision on the closed base).
    * - DR-7
      - M7 is vertical, so the pass-through planned on M6 and M7 has only M6 over the macro bands, where 513 wires take 70% of one band.
      - medium

@@ -515,10 +515,10 @@ of the block's cells.
 The gates are RVT, like most of the logic. The lane mix follows the gates of
 the ECO 1 patch (XOR2 sums, AND2 carries, NAND2, NOR2, AOI21 and inverters).
 That patch, at about 96 cells a lane, takes the spares of its lane where their
-kind serves and adds the rest as new cells. The layout's netlist update keeps
-some of those spares and builds the function of the others from new cells,
-and the ECO stage ties the spares so left unused low again. On the closed
-base ECO 1 put 44 spares to use and ECO 2 none (runs, ECO revision on the
+kind serves and adds the rest as new cells. The ECO stage wires those spares
+and holds them through the layout's netlist update, frees one that the update
+would rewire, and ties the spares left unused low again. On the closed base
+ECO 1 put 112 spares to use and ECO 2 eight (runs, ECO revision on the
 closed base). The minv_regs mix holds the 30 or so gates of ECO 2 (the zero
 detect, set and clear, the read bits and the OR into the interrupt level) and
 its two flops, with two flops to spare. XNOR2 is left out, as neither ECO uses

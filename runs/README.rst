@@ -160,7 +160,7 @@ macros, taps and fill.
      - not reached
      - 7,664
      - eco_revision.rst
-   * - ECO 1 on the closed base, whole sign-off
+   * - ECO 1 on the closed base, spares handed over free, whole sign-off
      - 4
      - SIGNOFF PASS
      - 0 (+36.3)
@@ -170,7 +170,7 @@ macros, taps and fill.
      - 0 in 105 windows
      - 7,664
      - eco_revision.rst
-   * - ECO 2 on ECO 1, whole sign-off (ECO revision)
+   * - ECO 2 on that ECO 1, whole sign-off
      - 4
      - SIGNOFF PASS
      - 0 (+36.3)
@@ -180,10 +180,30 @@ macros, taps and fill.
      - 0 in 105 windows
      - 7,667
      - eco_revision.rst
+   * - ECO 1 with the wired spares held, whole sign-off with --record
+     - 4
+     - SIGNOFF PASS, own checks passed
+     - 0 (+36.7)
+     - 0
+     - +10.0 ps at FF
+     - 0
+     - 0 in 105 windows
+     - 7,656
+     - eco_revision.rst
+   * - ECO 2 on that ECO 1, whole sign-off with --record (ECO revision)
+     - 4
+     - SIGNOFF PASS, own checks passed
+     - 0 (+36.7)
+     - 0
+     - +10.0 ps at FF
+     - 0
+     - 0 in 105 windows
+     - 7,660
+     - eco_revision.rst
 
 Other records: sizing.rst (the lane count from the cell count),
 l6_reserve.rst (the L6 setup reserve of ECO 1), eco1_trial.rst (trials of
 ECO 1 on the routed database of both base revisions), hold_buffers.rst (the
 hold buffers by cause) and eco_revision.rst (the two ECOs on the closed
 base). signoff.csv holds the figures that the sign-off command recorded in the
-fifth whole run and in the whole runs of both ECOs.
+fifth whole run and in the whole runs of both ECOs with the wired spares held.

@@ -16,7 +16,7 @@ except = ["regs.ill_conditioned_status$_SDFF_PP0_", "regs.ill_conditioned_enable
 reason = "the two flops of ECO 2, STATUS bit 5 and IRQ_ENABLE bit 1, join the ungated STATUS leaf of minv_regs as the specification places them"
 
 # Cells added plus cells moved at most 1% of the start's instances. The ECO 1
-# layout has 53,377 (cells and macros, taps and fill aside), so 533. The count
+# layout has 53,307 (cells and macros, taps and fill aside), so 533. The count
 # against the base is made by make eco2-changes.
 [[goal]]
 figure = "eco_disturbance"
