@@ -92,6 +92,15 @@ lanes' saturated6 registers, whose function the patched netlist builds anew. Bot
 worst L6 setup slack at SS fell from 432.7 ps in the base to 375.9 ps with
 the rounding in place, and ECO 2 left it there.
 
+.. image:: ../doc/images/eco_revision.png
+   :width: 600
+
+The picture (``make eco-picture``, written by eco/eco_picture.tcl from the ECO
+2 layout and the list of the revision's changes) shows the 308 cells that the
+two ECOs added in green and the 120 spares they put to use in cyan, over the
+placed cells and the SRAMs: a group at each lane's L6 registers in the middle
+band and one at minv_regs.
+
 Equivalence
 -----------
 
