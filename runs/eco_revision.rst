@@ -99,7 +99,9 @@ The picture (``make eco-picture``, written by eco/eco_picture.tcl from the ECO
 2 layout and the list of the revision's changes) shows the 308 cells that the
 two ECOs added in green and the 120 spares they put to use in cyan, over the
 placed cells and the SRAMs: a group at each lane's L6 registers in the middle
-band and one at minv_regs.
+band (lane 3 at about x = 65 um, lane 0 at 110 um, lanes 1 and 2 side by side
+at 195 to 200 um, as the centres of their used spares give them) and one at
+minv_regs near the weight macros at x = 236 um.
 
 Equivalence
 -----------
