@@ -15,6 +15,7 @@ include tools/tools.mk
 include flow/flow.mk
 include handoff/handoff.mk
 include checks.mk
+include sync_late.mk
 include eco/eco.mk
 include eco/eco2.mk
 include eco/eco2_bench.mk
@@ -106,6 +107,7 @@ ci:
 	$(MAKE) --no-print-directory check_floorplan
 	$(MAKE) --no-print-directory check_floorplan_bad
 	$(MAKE) --no-print-directory xcheck xcheck_bad
+	$(MAKE) --no-print-directory sync_late sync_late_bad
 	$(MAKE) --no-print-directory reset_assertion reset_assertion_bad SCAN_NETLIST=build/pnr/scan_stitch.v
 	$(MAKE) --no-print-directory scan_shift scan_shift_bad SCAN_NETLIST=build/pnr/scan_stitch.v
 	@echo "ci: all checks passed"
