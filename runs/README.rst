@@ -200,6 +200,16 @@ macros, taps and fill.
      - 0 in 105 windows
      - 7,660
      - eco_revision.rst
+   * - seventh whole sign-off, make signoff --release, base, ECO 1 and ECO 2 from an empty build/
+     - 4
+     - SIGNOFF PASS at all three levels with the release bars, every own check passed
+     - 0 (+36.7)
+     - 0
+     - +10.0 ps at FF
+     - 0
+     - 0 in 105 windows
+     - 7,623, 7,656, 7,660
+     - signoff.rst
 
 Other records: sizing.rst (the lane count from the cell count),
 l6_reserve.rst (the L6 setup reserve of ECO 1), eco1_trial.rst (trials of

@@ -218,7 +218,7 @@ the whole sign-off and the project's checks).
 
 The project's checks then failed at the scan shift check, with ``4 scan flops
 of the netlist lie on no chain``: the four spare flops, which are in no chain
-until an ECO uses them. The check now passes by a flop with a spare_ name, tied
+until an ECO uses them. The check now passes by a flop with a ``spare_`` name, tied
 inputs and no load, and fails on one taken off its tie (``make
 scan_shift_spare_bad``). ``make checks`` with that fix, on the same layout
 built again from the same files, passed every check: the scan shift through
@@ -311,3 +311,45 @@ passed against runs/signoff.csv. The four-state check passed on the RTL and the
 final netlist, and the reset assertion check on the synthesised and final
 netlists. The same configuration with ``--release``, run on the fifth run's
 layout, also ended in SIGNOFF PASS with 30 checks.
+
+Seventh run: all three levels from an empty build
+-------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of commit
+c09bfdf with an empty build/, on 8 threads (153 minutes): for each of the
+base, ECO 1 and ECO 2 it built the layout to GDS, proved the netlist equal to
+its RTL, ran the whole sign-off with the release bars on its configuration
+and the project's own checks on its layout. The ECO layouts are those of the
+stage that holds its wired spares (runs/eco_revision.rst). The final DEF of
+each ECO is byte for byte the one of the run with ``--record`` that wrote its
+rows of runs/signoff.csv, and the record check passed at every level.
+
+::
+
+    SIGNOFF PASS minv: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS minv_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS minv_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - proofs (points, none open)
+     - sign-off (release bars)
+     - own checks
+   * - base
+     - 3,493
+     - PASS, 30 checks, 40 minutes
+     - scan shift of 16 chains, four-state RTL and netlist, reset assertion, check_targets (L6 reserve 432.7 ps)
+   * - ECO 1
+     - 3,493, 17,381, 17,381
+     - PASS, 30 checks, 39 minutes
+     - the same, L6 375.9 ps, SLVT 7.32%, macros at their base places, 273 cells added (0.51%)
+   * - ECO 2
+     - 3,493, 17,385, 31,253
+     - PASS, 30 checks, 44 minutes
+     - the same with chain 13 at 459 cells, L6 375.9 ps, 35 cells added (0.07%, 0.58% against the base)
+
+Worst slack of the three levels, setup at SS, TT and FF: base +36.7, +244.7,
++324.1 ps, ECO 1 +36.7, +245.6, +323.7 ps, ECO 2 +36.7, +244.5, +323.6 ps. Hold: base and
+ECO 1 +30.3, +17.0, +10.0 ps, ECO 2 +30.2, +16.9, +10.0 ps. IR drop 1.32% on each.
