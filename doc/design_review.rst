@@ -1,5 +1,5 @@
 MINV design review
-=================
+==================
 
 The plan of the MINV slot was reviewed against the customer's requirements
 before design work started, by working concrete cases through it, and read
