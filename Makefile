@@ -108,6 +108,7 @@ ci:
 	$(MAKE) --no-print-directory check_floorplan_bad
 	$(MAKE) --no-print-directory xcheck xcheck_bad
 	$(MAKE) --no-print-directory sync_late sync_late_bad
+	$(MAKE) --no-print-directory flag_race_short flag_race_short_bad
 	$(MAKE) --no-print-directory reset_assertion reset_assertion_bad SCAN_NETLIST=build/pnr/scan_stitch.v
 	$(MAKE) --no-print-directory scan_shift scan_shift_bad SCAN_NETLIST=build/pnr/scan_stitch.v
 	@echo "ci: all checks passed"
