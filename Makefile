@@ -19,6 +19,8 @@ include sync_late.mk
 include eco/eco.mk
 include eco/eco2.mk
 include eco/eco2_bench.mk
+include eco/eco3.mk
+include eco/eco3_bench.mk
 
 # Schedule tables and vectors
 schedule:
@@ -98,6 +100,7 @@ ci:
 	$(MAKE) --no-print-directory eco2-patch-check eco2-patch-check-bad
 	$(MAKE) --no-print-directory eco1-bench eco1-bench-bad
 	$(MAKE) --no-print-directory eco2-bench eco2-bench-bad
+	$(MAKE) --no-print-directory eco3-patch-check eco3-bench eco3-bench-bad
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory scan_stitch
 	$(MAKE) --no-print-directory equivalence-flow

@@ -424,6 +424,79 @@ register of minv_regs. A fabric reset alone leaves both bits as they are. irq
 is low while the fabric domain is in reset and follows the core interrupt level
 again after the release.
 
+Metal revision
+~~~~~~~~~~~~~~
+
+The metal revision is the ECO revision with a saturation interrupt, made by a
+change in metal alone. It reads 0x03 in the revision field of ID. Everything
+that holds for the ECO revision holds for it, apart from these bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - meaning
+   * - 0x0C
+     - IRQ_ENABLE
+     - 2 SATURATED_EN
+     - read and write
+     - irq also follows STATUS.SATURATED
+   * - 0x10
+     - ID
+     - 15:8 revision (0x03)
+     - read only
+     - identifies the metal revision
+
+A write to IRQ_ENABLE loads TILE_DONE_EN, ILL_CONDITIONED_EN and SATURATED_EN
+together from its bits 0, 1 and 2, and a read returns the three bits there,
+with bits 31:3 as zero. STATUS.SATURATED itself is unchanged: a lane result
+that saturates sets it, and a write of one to STATUS bit 4 clears it. Where a
+saturation and a write of one to clear meet in one cycle, the bit is set.
+
+The core interrupt level of the metal revision is::
+
+    (TILE_DONE and TILE_DONE_EN) or (ILL_CONDITIONED and ILL_CONDITIONED_EN)
+      or (SATURATED and SATURATED_EN)
+
+The level is registered in the core domain at the clk edge after the change
+of any of its terms, and reaches irq through the same synchroniser as in the
+base. irq therefore follows a saturation, a write of IRQ_ENABLE and a clear of
+STATUS.SATURATED after two to three hclk cycles, counted from the edge at
+which the register or flag changes. A write to IRQ_ENABLE takes effect in the
+core domain when its response is sent, so irq has followed it at most three
+hclk cycles after the OKAY response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - SATURATED_EN
+     - STATUS.SATURATED
+     - irq
+   * - power-up, then core reset
+     - 0
+     - 0
+     - low until an enabled source is set
+   * - core reset alone, in any traffic
+     - cleared
+     - cleared
+     - low two to three hclk cycles after the core domain enters reset
+   * - fabric reset alone, in any traffic
+     - kept
+     - kept
+     - low while the fabric domain is in reset, then follows the core level
+   * - write of IRQ_ENABLE
+     - bit 2 of the write
+     - unchanged
+     - follows the new level
+
+You can enable the saturation interrupt, run tiles, and on irq read STATUS,
+rescale the tile's input and write one to STATUS bit 4 to lower irq again,
+without polling STATUS between tiles.
+
 Resets
 ------
 
