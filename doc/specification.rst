@@ -535,3 +535,48 @@ in ECO 2. They are in no scan chain.
 
 In both ECOs the macro placement, the pins and the clock tree are frozen, and
 at most 1% of the instances are added or moved.
+
+ECO 3 adds SATURATED_EN in IRQ_ENABLE bit 2 and an OR of STATUS.SATURATED and
+SATURATED_EN into the core interrupt level, and sets the revision to 0x03
+(interface description, section "Metal revision"). It is a metal-only change
+on the ECO 2 layout. No cell is added, removed, resized or moved, fill and
+ties included, and the masks from V5 upwards are held. The logic therefore
+comes from the minv_regs spares that ECO 2 left, in NAND2, NOR2, AOI21 and
+OAI21 alone, and the two BUFx2 spares are kept for repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spares
+     - logic
+   * - SATURATED_EN load
+     - NOR2, NOR2, OAI21, NAND2
+     - D = rst_n and ((write and data[2]) or (not write and SATURATED_EN)), with the write and its inverse taken from ECO 2's IRQ_ENABLE write decode
+   * - interrupt term
+     - NOR2, AOI21, NAND2
+     - irq_level D = ECO 2's D or (rst_n and SATURATED and SATURATED_EN)
+   * - IRQ_ENABLE read bit 2
+     - NAND2, NOR2, NOR2, NAND2
+     - response bit 2 D = the base's D or (perform and IRQ_ENABLE selected and SATURATED_EN)
+   * - ID revision 0x03
+     - none
+     - response bit 8 takes the base's D again, past ECO 2's clearing gate, which is left without a load
+
+A NAND2 with both inputs on one net serves as an inverter, since no inverter
+spare is left. The flops and nets are taken from the layout's netlist, whose
+names the netlist update of ECO 2 changed in places, so the patch finds each
+signal by the cell that drives it. SATURATED_EN is the spare SDFHx1 on the
+ungated STATUS leaf (clknet_leaf_34_clk in the ECO 2 layout) nearest to ECO
+2's two flops, which keeps its instance name. Its D, SE and SI pins leave the
+tie net, it takes scan_en from the net of ECO 2's flops, and it joins chain
+13 after ECO 2's IRQ_ENABLE flop, which lengthens the chain from 459 to 460
+cells. The equivalence proof pairs it with the RTL register by a stated map.
+
+The layout stage of ECO 3 rewires the spare pins and tie nets in the routed
+database, with no netlist update, repair or filler removal, and stops on any
+cell that is added, removed, resized or moved. The nets whose pins changed
+lose their wires and are routed again in a session of their own from the
+DEF, where every other net is held as special wires of its own shapes and
+the routing ends at M5. Their wiring is then put into the rewired DEF in
+place of the old, so that every other wire stays exactly as it was.
