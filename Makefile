@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
 CONFIG := signoff/minv.toml
 
-.PHONY: all signoff signoff-base signoff-eco1 signoff-eco2 schedule vectors model-test generated-check bench mutants ci-signoff early equivalence-flow equivalence-final ci clean
+.PHONY: all signoff signoff-base signoff-eco1 signoff-eco2 signoff-eco3 schedule vectors model-test generated-check bench mutants ci-signoff early equivalence-flow equivalence-final ci clean
 
 all: place
 
@@ -57,12 +57,13 @@ FINAL_IGNORED_CELLS := $(TAP_CELLS)
 equivalence-flow: build/pnr/scan_stitch.v
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=build/pnr/scan_stitch.v EQ_NAME=flow EQ_IGNORED_CELLS=$(TAP_CELLS)
 
-# Whole sign-off of the base and both ECOs: every stage to GDS, the sign-off
-# command and the project's own checks at each level
+# Whole sign-off of the base and the three ECOs: every stage to GDS, the
+# sign-off command and the project's own checks at each level
 signoff:
 	$(MAKE) --no-print-directory signoff-base
 	$(MAKE) --no-print-directory signoff-eco1
 	$(MAKE) --no-print-directory signoff-eco2
+	$(MAKE) --no-print-directory signoff-eco3
 
 signoff-base:
 	$(MAKE) --no-print-directory gds
@@ -86,6 +87,14 @@ signoff-eco2:
 	$(MAKE) --no-print-directory eco2-equivalence
 	$(SIGNOFF) run $(ECO2_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/minv_eco2
 	$(MAKE) --no-print-directory eco2-checks eco2-changes
+
+# ECO 3, metal only, on a copy of the ECO 2 layout
+signoff-eco3:
+	$(MAKE) --no-print-directory eco3-base
+	$(MAKE) --no-print-directory eco3-rtl eco3-tb $(ECO3_VECTORS) eco3-netlist eco3 eco3-compare eco3-gds
+	$(MAKE) --no-print-directory eco3-equivalence
+	$(SIGNOFF) run $(ECO3_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/minv_eco3
+	$(MAKE) --no-print-directory eco3-checks eco3-changes eco3-changes-bad
 
 # Equivalence of the final netlist
 equivalence-final: build/pnr/final.v
