@@ -14,9 +14,12 @@ Views
 ``make handoff`` writes the views of each revision into
 ``build/handoff/REVISION/``, from the final layout of that revision, and reads
 each view back. The base revision (``base``) is taken from the routed base
-layout, and the ECO revision (``eco``) from the layout of ECO 2 once it exists.
-``make handoff HANDOFF_REVISIONS="base eco"`` builds both. A whole run takes
-about three minutes for one revision.
+layout, and the ECO revision (``eco``) from the layout of ECO 2. The metal
+revision (``metal``) is taken from the layout of ECO 3, a metal-only change on
+the ECO revision. ``make handoff`` builds all three and stops with a message
+naming the missing file if a revision's layout has not been built yet. ``make
+handoff HANDOFF_REVISIONS="base eco"`` builds the first two alone. A whole run
+takes about three minutes for one revision.
 
 .. list-table::
    :header-rows: 1
@@ -37,6 +40,12 @@ about three minutes for one revision.
      - parasitics of the routed block, with a note of the extraction rules beside each
    * - ``minv_func.sdc``, ``minv_shift.sdc``
      - the constraints of each mode as the timer applied them to the built tree
+   * - ``minv.odb``
+     - the routed database of the final layout, in the format of the layout tool named in tools/README.rst; a stock OpenROAD build may not read it, so take the DEF there
+   * - ``minv.def``
+     - the final layout in DEF, with every cell, pin and wire
+   * - ``minv.sha256``
+     - the SHA-256 checksum of every file above, for ``sha256sum -c minv.sha256`` in the folder
    * - ``readback.txt``
      - the result of the read-back
 
@@ -53,8 +62,15 @@ The read-back compares the abstract's pins with the netlist's ports by name
 and direction, reads the abstract into OpenROAD, checks the supply pins and
 obstructions, compares the pins of each Liberty model with the ports, and
 times each model as one cell in a wrapper against the port budgets of the
-specification. ``make handoff_bad`` shows that the read-back fails on an
-abstract with a renamed pin and on a budget that no path meets.
+specification. It reads the database and the DEF in the layout tool and
+checks that both have the top minv, the die area, and the instance and net
+counts of ``minv_physical.v``, and that their pins are those of the abstract.
+The counts are held to ``minv_physical.v`` and not to ``minv.v``, because only
+the former holds the fill, tap and decap cells and the supply nets of the
+layout. Last, it checks every file against ``minv.sha256``. ``make
+handoff_bad`` shows that the read-back fails on an abstract with a renamed
+pin, a budget that no path meets, a DEF without one of its fill cells, a
+database cut in half and a wrong checksum.
 
 Pins
 ----

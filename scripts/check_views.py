@@ -5,6 +5,7 @@ import argparse
 import fnmatch
 import functools
 import glob
+import hashlib
 import os
 import re
 import subprocess
@@ -67,6 +68,29 @@ def netlist_ports(path):
         if cell not in ("input", "output", "inout", "wire", "assign", "supply0", "supply1"):
             cells[cell] = cells.get(cell, 0) + 1
     return ports, groups, cells
+
+
+def netlist_nets(path, ports):
+    """Nets of the netlist: its wires and port bits, those joined by an assign counted once."""
+    text = open(path).read()
+    parent = {name: name for name in ports}
+    for match in re.finditer(r"^\s*wire\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);", text, re.M):
+        msb, lsb, names = match.groups()
+        for name in names.split(","):
+            for bit in expand(name.strip(), int(msb) if msb else None, int(lsb) if lsb else None):
+                parent[bit] = bit
+
+    def root(name):
+        while parent[name] != name:
+            parent[name] = parent[parent[name]]
+            name = parent[name]
+        return name
+
+    for match in re.finditer(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", text, re.M):
+        left, right = (name.lstrip("\\") for name in match.groups())
+        if left in parent and right in parent:
+            parent[root(left)] = root(right)
+    return sum(1 for name in parent if root(name) == name)
 
 
 # LEF abstract
@@ -151,6 +175,55 @@ def read_lef_back(lef_path, platform, work):
     if run.returncode != 0 or not match or re.search(r"\[(ERROR|WARNING)", text):
         return None
     return int(match.group(1)), match.group(2)
+
+
+def read_layout(path, session, work):
+    """Read a database or DEF in a session of the layout tool; return its top, die, counts and pins."""
+    os.makedirs(work, exist_ok=True)
+    log = os.path.join(work, f"read_{os.path.basename(path).replace('.', '_')}.log")
+    environment = dict(os.environ, HANDOFF_READ_FILE=os.path.abspath(path))
+    with open(log, "w") as out:
+        run = subprocess.run(session, shell=True, env=environment, stdout=out, stderr=subprocess.STDOUT, timeout=900)
+    text = open(log).read()
+    problems = [line.strip() for line in text.splitlines() if re.search(r"\[(ERROR|WARNING)|^Error", line)]
+    if run.returncode != 0 or "readback: done" not in text or problems:
+        reason = problems[0] if problems else "no end of the read-back"
+        return None, f"exit {run.returncode}, {reason}, see {log}"
+    layout = {"pins": {}}
+    for line in text.splitlines():
+        words = line.split()
+        if words[:1] != ["readback:"] or len(words) < 2:
+            continue
+        if words[1] == "top":
+            layout["top"] = words[2]
+        elif words[1] == "die":
+            x1, y1, x2, y2 = (float(word) for word in words[2:6])
+            layout["die"] = (x2 - x1, y2 - y1)
+        elif words[1] in ("instances", "nets"):
+            layout[words[1]] = int(words[2])
+        elif words[1] == "pin":
+            layout["pins"][words[2]] = (words[3], words[4])
+    missing = [key for key in ("top", "die", "instances", "nets") if key not in layout]
+    if missing or not layout["pins"]:
+        return None, f"no {', '.join(missing) or 'pins'} in the read-back, see {log}"
+    return layout, log
+
+
+# Checksums
+
+def handoff_files(corners):
+    files = ["minv.gds", "minv.lef", "minv.v", "minv_physical.v", "minv.odb", "minv.def", "minv_func.sdc", "minv_shift.sdc"]
+    for corner in corners:
+        files += [f"minv_{corner}.lib", f"minv_{corner}.spef", f"minv_{corner}.spef.txt"]
+    return sorted(files)
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as source:
+        for block in iter(lambda: source.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
 
 
 # Liberty
@@ -499,13 +572,12 @@ def check(args):
     read = read_lef_back(lef_path, args.platform, os.path.join(args.work or views, "readback"))
     report.result(read is not None and read[0] == len(lef_pins), "lef read",
                   f"OpenROAD reads {read[0]} pins of {len(lef_pins)}, {read[1]}" if read else "OpenROAD did not read the abstract")
-    die = None
-    if args.def_file:
-        units = def_units(args.def_file)
-        width, height = die = tuple(value / units for value in die_size(args.def_file))
-        same = size is not None and abs(size[0] - width) < 1e-3 and abs(size[1] - height) < 1e-3
-        report.result(same, "lef size", f"{size[0]:.3f} x {size[1]:.3f} um against the die of {width:.3f} x {height:.3f} um"
-                      if size else "no SIZE line")
+    def_path = args.def_file or os.path.join(views, "minv.def")
+    units = def_units(def_path)
+    width, height = die = tuple(value / units for value in die_size(def_path))
+    same = size is not None and abs(size[0] - width) < 1e-3 and abs(size[1] - height) < 1e-3
+    report.result(same, "lef size", f"{size[0]:.3f} x {size[1]:.3f} um against the die of {width:.3f} x {height:.3f} um"
+                  if size else "no SIZE line")
 
     # Layout
     gds_path = os.path.join(views, "minv.gds")
@@ -515,8 +587,59 @@ def check(args):
     tops = [cell.name for cell in layout.top_cells()]
     box = layout.top_cell().dbbox() if len(tops) == 1 else None
     detail = f"top cells {', '.join(tops)}" + (f", {box.width():.3f} x {box.height():.3f} um" if box else "")
-    fits = box is not None and (die is None or (abs(box.width() - die[0]) < 1e-3 and abs(box.height() - die[1]) < 1e-3))
+    fits = box is not None and abs(box.width() - die[0]) < 1e-3 and abs(box.height() - die[1]) < 1e-3
     report.result(tops == [TOP] and fits, "gds", detail)
+
+    # Read the database and the DEF
+    # Their counts are held to minv_physical.v, because minv.v leaves out the
+    # fill, tap and decap cells and the supply nets that the layout holds.
+    layouts = {}
+    for label, path in (("database", args.odb or os.path.join(views, "minv.odb")), ("DEF", def_path)):
+        layout, detail = read_layout(path, args.layout_session, os.path.join(args.work or views, "readback"))
+        kind = "odb" if label == "database" else "def"
+        if layout:
+            layouts[label] = layout
+            detail = (f"{os.path.basename(path)} read, top {layout['top']}, die {layout['die'][0]:.3f} x {layout['die'][1]:.3f} um, "
+                      f"{layout['instances']} instances, {layout['nets']} nets, {len(layout['pins'])} pins")
+        else:
+            detail = f"the layout tool did not read {path} ({detail})"
+        report.result(layout is not None, f"{kind} read", detail)
+
+    # Compare them with the physical netlist and the abstract
+    reference = {"top": TOP, "instances": sum(physical_cells.values()),
+                 "nets": netlist_nets(os.path.join(views, "minv_physical.v"), physical_ports)}
+    for key in ("top", "instances", "nets"):
+        values = [f"minv_physical.v {reference[key]}"]
+        for label in ("database", "DEF"):
+            value = layouts[label][key] if label in layouts else None
+            if value is None:
+                values.append(f"{label} not read")
+            elif value == reference[key]:
+                values.append(f"{label} {value}")
+            elif key == "top":
+                values.append(f"{label} {value} (differs)")
+            else:
+                change = value - reference[key]
+                values.append(f"{label} {value} ({abs(change)} {'more' if change > 0 else 'fewer'})")
+        same = len(layouts) == 2 and all(layouts[label][key] == reference[key] for label in layouts)
+        report.result(same, f"layout {key}", ", ".join(values))
+    dies = [f"{label} {layouts[label]['die'][0]:.3f} x {layouts[label]['die'][1]:.3f} um" if label in layouts else f"{label} not read"
+            for label in ("database", "DEF")]
+    same = len(layouts) == 2 and all(abs(layout["die"][axis] - die[axis]) < 1e-3 for layout in layouts.values() for axis in (0, 1))
+    report.result(same, "layout die", f"{', '.join(dies)} against the DEF's DIEAREA of {die[0]:.3f} x {die[1]:.3f} um")
+    lef_directions = {name: (pin["direction"], pin["use"]) for name, pin in lef_pins.items()}
+    faults = []
+    for label, layout in layouts.items():
+        missing = sorted(set(lef_directions) - set(layout["pins"]))
+        extra = sorted(set(layout["pins"]) - set(lef_directions))
+        wrong = sorted(name for name in set(lef_directions) & set(layout["pins"]) if layout["pins"][name] != lef_directions[name])
+        for count, text, names in ((len(missing), "LEF pins missing", missing), (len(extra), "pins not in the LEF", extra),
+                                   (len(wrong), "pins of another direction or use", wrong)):
+            if count:
+                faults.append(f"{label} has {count} {text} ({', '.join(names[:3])})")
+    faults += [f"{label} not read" for label in ("database", "DEF") if label not in layouts]
+    report.result(not faults, "layout pins", "; ".join(faults) or
+                  f"the database and the DEF have the {len(lef_directions)} pins of the LEF, with the same directions and use")
 
     # Liberty models, their pins and their timing against the budgets
     for corner in args.corners:
@@ -577,6 +700,27 @@ def check(args):
                       f"clocks {', '.join(f'{name} {period:g}' for name, period in sorted(periods.items()))}, {delays} port delays"
                       + ("" if generated else ", no generated header") + (", unresolved variables" if unresolved else ""))
 
+    # Checksums of every file the folder hands off
+    checksum_path = args.checksums or os.path.join(views, "minv.sha256")
+    listed = {}
+    for line in open(checksum_path):
+        match = re.match(r"^([0-9a-f]{64}) [ *](\S+)$", line.rstrip("\n"))
+        if not match:
+            raise ValueError(f"{checksum_path}: unparsed line {line.strip()!r}")
+        listed[match.group(2)] = match.group(1)
+    expected = handoff_files(args.corners)
+    unlisted = sorted(set(expected) - set(listed))
+    foreign = sorted(set(listed) - set(expected))
+    differ = sorted(name for name in set(expected) & set(listed) if sha256(os.path.join(views, name)) != listed[name])
+    detail = f"{len(expected) - len(unlisted) - len(differ)} of {len(expected)} files match {os.path.basename(checksum_path)}"
+    if differ:
+        detail += f", {len(differ)} differ ({', '.join(differ[:3])})"
+    if unlisted:
+        detail += f", {len(unlisted)} not listed ({', '.join(unlisted[:3])})"
+    if foreign:
+        detail += f", {len(foreign)} listed that the folder does not hand off ({', '.join(foreign[:3])})"
+    report.result(not (differ or unlisted or foreign), "checksums", detail)
+
     with open(args.out, "w") if args.out else open(os.devnull, "w") as out:
         out.write("# Generated by scripts/check_views.py: read-back of the hand-off views in " + views + "\n")
         out.write("\n".join(report.lines) + "\n")
@@ -586,7 +730,7 @@ def check(args):
 
 
 def make_bad(args):
-    """Write a bad copy of the abstract, with one pin renamed, and of the limits, with one budget tightened."""
+    """Write bad copies of the abstract, limits, DEF, database and checksums, each with one fault."""
     os.makedirs(args.out_dir, exist_ok=True)
     source = os.path.join(args.dir, "minv.lef")
     text = open(source).read()
@@ -604,6 +748,39 @@ def make_bad(args):
     with open(os.path.join(args.out_dir, "limits.toml"), "w") as out:
         out.write("# Generated by scripts/check_views.py bad: input budget of issue_* raised to 1.2 ns\n" + tightened)
     print(f"handoff_bad: pin issue_valid renamed in {args.out_dir}/minv.lef, issue_* input budget raised to 1.2 ns in {args.out_dir}/limits.toml", flush=True)
+
+    # Drop the first filler from the DEF, its count lowered to match
+    removed = None
+    with open(os.path.join(args.dir, "minv.def")) as source, open(os.path.join(args.out_dir, "minv.def"), "w") as out:
+        for line in source:
+            count = re.match(r"^COMPONENTS (\d+) ;$", line)
+            if count:
+                line = f"COMPONENTS {int(count.group(1)) - 1} ;\n"
+            elif removed is None and re.match(r"^\s+- (FILLER\w*) FILLER", line):
+                removed = line.split()[1]
+                continue
+            out.write(line)
+    if removed is None:
+        print("handoff_bad: no filler in the DEF to remove", flush=True)
+        return 1
+    print(f"handoff_bad: component {removed} removed from {args.out_dir}/minv.def", flush=True)
+
+    # Cut the database in half
+    with open(os.path.join(args.dir, "minv.odb"), "rb") as source:
+        size = os.fstat(source.fileno()).st_size
+        with open(os.path.join(args.out_dir, "minv.odb"), "wb") as out:
+            out.write(source.read(size // 2))
+    print(f"handoff_bad: {args.out_dir}/minv.odb cut to {size // 2} of {size} bytes", flush=True)
+
+    # Change one digit of the abstract's checksum
+    text = open(os.path.join(args.dir, "minv.sha256")).read()
+    changed = re.sub(r"^([0-9a-f])(?=[0-9a-f]{63}  minv\.lef$)", lambda match: "0" if match.group(1) != "0" else "1", text, flags=re.M)
+    if changed == text:
+        print("handoff_bad: no checksum of minv.lef to change", flush=True)
+        return 1
+    with open(os.path.join(args.out_dir, "minv.sha256"), "w") as out:
+        out.write(changed)
+    print(f"handoff_bad: checksum of minv.lef changed in {args.out_dir}/minv.sha256", flush=True)
     return 0
 
 
@@ -613,7 +790,11 @@ def main():
     check_parser = commands.add_parser("check", help="read each view back")
     check_parser.add_argument("--dir", required=True, help="folder of one revision's views")
     check_parser.add_argument("--limits", default="signoff/minv.limits.toml")
-    check_parser.add_argument("--def", dest="def_file", help="final DEF, for the die size")
+    check_parser.add_argument("--def", dest="def_file", help="DEF to read in place of the folder's")
+    check_parser.add_argument("--odb", help="database to read in place of the folder's")
+    check_parser.add_argument("--checksums", help="checksum file in place of the folder's")
+    check_parser.add_argument("--layout-session", required=True,
+                              help="command that runs the read-back script in the layout tool, given HANDOFF_READ_FILE")
     check_parser.add_argument("--lef", help="abstract to read in place of the folder's")
     check_parser.add_argument("--liberty-pattern", help="Liberty path with {dir} and {corner}, in place of the folder's")
     check_parser.add_argument("--corners", nargs="+", default=["ss", "tt", "ff"])
