@@ -109,7 +109,7 @@ ci:
 	$(MAKE) --no-print-directory eco2-patch-check eco2-patch-check-bad
 	$(MAKE) --no-print-directory eco1-bench eco1-bench-bad
 	$(MAKE) --no-print-directory eco2-bench eco2-bench-bad
-	$(MAKE) --no-print-directory eco3-patch-check eco3-bench eco3-bench-bad
+	$(MAKE) --no-print-directory eco3-patch-check eco3-bench eco3-bench-bad eco3-bench-summary-bad
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory scan_stitch
 	$(MAKE) --no-print-directory equivalence-flow

@@ -44,8 +44,7 @@
       "+test=passthrough +cases=build/eco3/cases",
       "+test=detector +cases=build/eco3/cases",
       "+test=flag_race +cases=build/eco3/cases",
-      "+test=ill_conditioned +cases=build/eco3/cases",
-      "+test=saturation +cases=build/eco3/cases"
+      "+test=ill_conditioned +cases=build/eco3/cases"
     ]
   },
   "spec": "doc/specification.rst",
