@@ -43,3 +43,18 @@ minv_eco2,setup_slack_ns,0.036717
 minv_eco2,synth_cells,53336
 minv_eco2,timed_endpoints,34646
 minv_eco2,wire_length_um,1.00187e+06
+minv_eco3,bench_tile_cycles,1024
+minv_eco3,cell_area_um2,7659.5
+minv_eco3,core_area_um2,48704
+minv_eco3,die_area_um2,50682.4
+minv_eco3,eco_disturbance,0
+minv_eco3,excepted_endpoints,510
+minv_eco3,exceptions,14
+minv_eco3,hold_slack_ns,0.009955
+minv_eco3,max_delays_ns,13.75
+minv_eco3,period_ns,1.25
+minv_eco3,power_mw,81.3506
+minv_eco3,setup_slack_ns,0.036717
+minv_eco3,synth_cells,53332
+minv_eco3,timed_endpoints,34650
+minv_eco3,wire_length_um,1.00195e+06
