@@ -172,3 +172,15 @@ eco3-changes-bad: $(ECO3_DIR)/final.def
 	  test $$status = 1 && grep -q 'FAIL 1 cells moved' $(ECO3_DIR)/bad/changes.log && grep -q 'FAIL 1 cells removed' $(ECO3_DIR)/bad/changes.log && \
 	  echo "eco3-changes-bad: the table fails on the moved cell and the removed filler" || \
 	  { echo "eco3-changes-bad: the table did not fail as it should"; exit 1; }
+
+# Picture of the metal revision around minv_regs: the spares put to use and the
+# rerouted nets (committed as doc/images/metal_revision.png)
+.PHONY: metal-picture
+
+metal-picture: doc/images/metal_revision.png
+
+doc/images/metal_revision.png: $(ECO3_DIR)/final.def $(ECO3_DIR)/reports/eco3_touched.tsv eco/eco3_picture.tcl flow/settings.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(ECO3_DIR)/final.def FLOW_IMAGE=$@ ECO_TOUCHED=$(ECO3_DIR)/reports/eco3_touched.tsv \
+	  FLOW_RESOLUTION=0.02 openroad -exit eco/eco3_picture.tcl > $(ECO3_DIR)/picture.log 2>&1 || \
+	  { tail -n 20 $(ECO3_DIR)/picture.log; exit 1; }
+	@grep '^eco3 picture:' $(ECO3_DIR)/picture.log
