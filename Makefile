@@ -21,6 +21,7 @@ include eco/eco2.mk
 include eco/eco2_bench.mk
 include eco/eco3.mk
 include eco/eco3_bench.mk
+include findings.mk
 
 # Schedule tables and vectors
 schedule:
