@@ -206,6 +206,90 @@ of the first seed's run whose window count is changed to 500.
 Metal revision
 --------------
 
-Not run yet. The metal revision's runs (``make drc-seeds
-DRC_SEEDS_CONFIG=signoff/minv_eco3.toml``) go here, with the same table,
-window lists, map and statement of what is not known.
+The metal revision's draws ran on the layout of ``make eco3`` at commit
+38b23c1 (build/eco3/final.gds, SHA-256 6cd28397...). The eighth whole run
+rebuilt its DEF byte for byte, and its GDS differs from this one only in the
+date fields of the library and cell headers. The runs were::
+
+    signoff run signoff/minv_eco3.toml --only drc --seed N -j 3 --out build/drc_seeds/minv_eco3/seedN
+
+for N = 1 to 5, in two chains of runs side by side (seeds 1, 2, 3 and seeds
+4, 5), with 3 threads each as the cores were shared with the eighth whole
+run. The loop was run by hand, not by ``make drc-seeds``, whose loop was only
+dry-run. The summary comes from scripts/drc_seeds.py on the whole run of
+minv_eco3.toml with ``--record`` (its own draw, seed 0) and the five seed
+folders, all on the same GDS.
+
+.. list-table:: drc check on the metal revision, one row a run
+   :header-rows: 1
+
+   * - run
+     - seed
+     - time
+     - judged markers
+     - stock markers
+     - windows drawn in an earlier run
+     - new windows
+     - distinct windows so far
+   * - whole run with --record
+     - none (0)
+     - in the whole run
+     - 0
+     - 50,606
+     - 0
+     - 105
+     - 105
+   * - seed 1
+     - 1
+     - 3,395 s
+     - 0
+     - 52,134
+     - 47
+     - 58
+     - 163
+   * - seed 2
+     - 2
+     - 3,445 s
+     - 0
+     - 50,191
+     - 57
+     - 48
+     - 211
+   * - seed 3
+     - 3
+     - 2,827 s
+     - 0
+     - 50,050
+     - 76
+     - 29
+     - 240
+   * - seed 4
+     - 4
+     - 3,484 s
+     - 0
+     - 51,604
+     - 80
+     - 25
+     - 265
+   * - seed 5
+     - 5
+     - 3,087 s
+     - 0
+     - 52,229
+     - 86
+     - 19
+     - 284
+
+Every run passed with no judged marker. Together the six draws judged 284 of
+the 522 windows, and 238 windows have never been drawn on the metal
+revision. The draws are weighted towards dense wiring much as on the base:
+283 windows are common to the base's and the metal revision's unions, and
+the two together hold 285. The change of ECO 3 lies around minv_regs. Of
+the six windows that cover its twelve spares with a 6 um margin, four were
+drawn (140 and 168 by the whole run, 139 by seed 1, 169 by seeds 4 and 5)
+and two (197 and 198) were not, and the rerouted nets that leave that area
+(the scan enable leaf, request_data[2] of the bridge and the core reset)
+cross windows that were not all drawn. The router's own check and the rule
+check of the whole block after ECO 3 found no marker, but those apply the
+technology LEF's rules, not the kit's deck. So neither for the base nor for
+the metal revision is it known that the kit's deck passes on the whole die.
