@@ -1,13 +1,73 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 adds a third revision, the metal revision, to the two of
+release 1.0, which stay as released: their RTL, layouts, layout scripts and
+sign-off configurations are unchanged, and ``make signoff`` rebuilds both
+byte for byte. The metal revision is the ECO revision with a saturation
+interrupt (IRQ_ENABLE bit 2 SATURATED_EN, ID revision 0x03), made in metal
+alone on the ECO revision's layout: no cell is added, removed, resized or
+moved, and the masks from V5 upwards are those of the ECO revision. Its
+registers are in the interface description (section "Metal revision").
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - contents
+     - layout
+     - sign-off
+   * - metal
+     - the ECO revision with ECO 3 (IRQ_ENABLE bit 2 SATURATED_EN, the SATURATED term of the core interrupt
+       level, ID revision 0x03), as a third patch in eco/ on a copy of the RTL
+     - ``make eco3`` on a copy of the ECO 2 layout (build/eco3): 11 spare gates and a spare flop rewired,
+       29 nets rerouted on M1 to M5
+     - signoff/minv_eco3.toml with ``--release`` in the eighth whole run, ``make signoff`` from an empty
+       build/ (fd01809): SIGNOFF PASS with 30 checks; the layout proved equal to its patched RTL with every
+       point decided
+
+The hand-off of each revision now holds its routed database and DEF with a
+checksum file, and ``make handoff`` builds the views of all three revisions
+(integration notes). The findings on release 1.0 are recorded in runs/: five
+further DRC seeds on the base and the metal revision (runs/drc_seeds.rst),
+the worst paths of the base and the metal revision (runs/worst_paths.rst),
+and the trace of the skew that grew between the fourth and fifth runs
+(runs/clock_skew.rst). The flag race bench now sweeps the shortest core reset
+over every hclk phase and fails on a flag hold of 4 (testbench, Shortest core
+reset).
+
+The same eighth run signed off the base and the ECO revision again with
+their release 1.0 configurations (SIGNOFF PASS, 30 checks each). The metal
+revision meets the same targets as the ECO revision, with the figures of
+the README's table.
+
+Open items of release 1.1, beyond those of release 1.0 that still hold (the
+estimates through the SRAMs, the unobservable mutants, the two rebuilt ECO 2
+spares, the 10 ps of hold at FF and the late-synchroniser model that is not
+the check):
+
+- The drc check judged 284 of the 522 windows over six draws on the base and
+  on the metal revision, and 238 windows have never been judged.
+- The clock and port skews are set by the QR write-port branch, which the
+  SRAM clock move put 22 ps late. Both are within their limits, and a fix
+  waits for the next change of the base layout.
+- The ECO 3 bench measures the set-over-clear of SATURATED against TILE_DONE,
+  reads no STATUS while a saturating tile runs, and its crafted saturating
+  subcarriers have no committed generator.
+
+Release 1.0
+-----------
+
 Release 1.0 of the MINV slot holds two revisions of the same block, with one
 outline, one pin placement, one macro placement and one clock tree. You
 integrate either with the views that ``make handoff`` builds for it (see the
 integration notes).
 
 Revisions
----------
+~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +98,7 @@ instances, and keeps the base's frozen items, as the frozen checks of both
 ECO configurations show.
 
 Figures
--------
+~~~~~~~
 
 Both revisions meet the specification's targets at SS, TT and FF: setup
 slack of at least +36.7 ps, hold of at least +10.0 ps, an IR drop of 1.32% of
@@ -49,7 +109,7 @@ latencies at 7 and 40 cycles; the L6 setup slack is 432.7 ps in the base and
 sign-off command compares.
 
 Open items
-----------
+~~~~~~~~~~
 
 - The figures through the SRAMs, the power and the IR drop are estimates, as
   fakeram7_64x256 has a typical Liberty view and no layout, and the GDS holds

@@ -353,3 +353,61 @@ rows of runs/signoff.csv, and the record check passed at every level.
 Worst slack of the three levels, setup at SS, TT and FF: base +36.7, +244.7,
 +324.1 ps, ECO 1 +36.7, +245.6, +323.7 ps, ECO 2 +36.7, +244.5, +323.6 ps. Hold: base and
 ECO 1 +30.3, +17.0, +10.0 ps, ECO 2 +30.2, +16.9, +10.0 ps. IR drop 1.32% on each.
+
+Eighth run: all four levels from an empty build
+-----------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran on a clean checkout of commit
+fd01809 with an empty build/, on 8 threads (251 minutes, beside five DRC
+draws of the metal revision and the base and a CI run on the other cores):
+for each of the base, ECO 1, ECO 2 and ECO 3 it built the layout to GDS,
+proved the netlist equal to its RTL, ran the whole sign-off with the release
+bars on its configuration and the project's own checks on its layout. The
+DEFs of the base, ECO 1 and ECO 2 are byte for byte those of the seventh run,
+and their GDS differ only in the date fields of the headers. ECO 3's DEF,
+netlists and reports are byte for byte those of the development run in
+runs/metal_revision.rst and of the run of minv_eco3.toml with ``--record``
+that wrote its rows of runs/signoff.csv. The record check passed at every
+level.
+
+::
+
+    SIGNOFF PASS minv: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS minv_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS minv_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS minv_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - proofs (points, none open)
+     - sign-off (release bars)
+     - own checks
+   * - base
+     - 3,493
+     - PASS, 30 checks, 46 minutes
+     - scan shift of 16 chains, four-state RTL and netlist, reset assertion, check_targets (L6 reserve 432.7 ps)
+   * - ECO 1
+     - 3,493, 17,381, 17,381
+     - PASS, 30 checks, 53 minutes
+     - the same, L6 375.9 ps, SLVT 7.32%, macros at their base places, 273 cells added (0.51%)
+   * - ECO 2
+     - 3,493, 17,385, 31,253
+     - PASS, 30 checks, 46 minutes
+     - the same with chain 13 at 459 cells, L6 375.9 ps, 35 cells added (0.07%, 0.58% against the base)
+   * - ECO 3
+     - 3,493, 17,387, 31,253
+     - PASS, 30 checks, 47 minutes
+     - the same with chain 13 at 460 cells, L6 375.9 ps, the netlist of the layout equal to the rewired one
+       instance by instance, and no cell added, removed, resized or moved (12 spares, 27 tie pins, 30 nets
+       rerouted, V5 and above unchanged); the table fails on a moved cell and a removed filler
+
+The figures of the base, ECO 1 and ECO 2 equal the seventh run's. For the
+metal revision, setup at SS, TT and FF is +36.7, +244.5, +323.9 ps, hold +30.6, +16.9, +10.0 ps, the
+IR drop 1.32%, clock skew 44.4 ps with a port skew of 34.5 ps; its frozen check held
+the base layers, V5 to Pad, pins, pin order, outline and clock tree
+unchanged with 30 nets rerouted, and its disturbance goal (cells added plus
+moved, at most 0) measured 0. Its mutant draw caught 29 of 30 general and 18 of 20 control mutants (survivors 2, 94 and 96, traced as unreachable at LANES = 4 in tb/README.rst).
+runs/worst_paths.rst holds the worst paths of the base and of the metal
+revision from this run's timing reports.
