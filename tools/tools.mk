@@ -34,11 +34,16 @@ $(SYNTH_DIR)/lanes.txt: FORCE
 	@mkdir -p $(@D)
 	@echo "LANES=$(LANES)" | cmp -s - $@ || echo "LANES=$(LANES)" > $@
 
-$(SYNTH_DIR)/minv.v: tools/synth.tcl tools/libraries.tcl constraints/func.sdc design.json $(RTL_FILES) $(SYNTH_DIR)/lanes.txt
+# Another design file, its RTL and constraints may be given, as for the speed grade
+SYNTH_DESIGN ?= design.json
+SYNTH_SDC ?= constraints/func.sdc
+SYNTH_RTL ?= $(RTL_FILES)
+
+$(SYNTH_DIR)/minv.v: tools/synth.tcl tools/libraries.tcl $(SYNTH_SDC) $(SYNTH_DESIGN) $(SYNTH_RTL) $(SYNTH_DIR)/lanes.txt
 	rm -rf $@ $(SYNTH_DIR)/stages
 	@echo "synth: LANES=$(LANES) into $(SYNTH_DIR), log in $(SYNTH_DIR)/synth.log"
-	@SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=constraints/func.sdc SYNTH_THREADS=$(TOOL_THREADS) LANES=$(LANES) \
-	  gatesyn tools/synth.tcl $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
+	@SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) SYNTH_DESIGN=$(SYNTH_DESIGN) SYNTH_THREADS=$(TOOL_THREADS) LANES=$(LANES) \
+	  gatesyn tools/synth.tcl $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h '^synth:\|FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/cells.rpt
 
@@ -47,6 +52,7 @@ EQ_NETLIST ?= $(SYNTH_DIR)/minv.v
 EQ_HINTS ?= $(SYNTH_DIR)/stages
 EQ_NAME ?= synth
 EQ_IGNORED_CELLS ?=
+EQ_RTL ?= $(RTL_FILES)
 EQ_DIR := build/eqcheck/$(EQ_NAME)
 
 .PHONY: equivalence-guide equivalence-guide-bad equivalence-netlists
@@ -74,7 +80,7 @@ equivalence: $(EQ_NETLIST)
 	mkdir -p $(EQ_DIR)/in
 	@echo "eqcheck: reference of the RTL at LANES=$(LANES)"
 	@gatesyn ref --top minv -G LANES=$(LANES) $(addprefix --lib ,$(ASAP7_LIBS) $(SRAM_LIB)) --remove-port scan_out \
-	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { cat $(EQ_DIR)/ref.log; exit 1; }
+	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(EQ_RTL) > $(EQ_DIR)/ref.log 2>&1 || { cat $(EQ_DIR)/ref.log; exit 1; }
 	$(PYTHON) tools/eqcheck/remove_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v minv scan_out
 	cp -r $(EQ_HINTS) $(EQ_DIR)/in/stages
 	$(call eq_job,tools/eqcheck/minv.yaml)
