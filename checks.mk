@@ -127,19 +127,23 @@ TARGETS_DIR := $(CHECKS_DIR)/targets/$(notdir $(basename $(TARGETS_DEF)))
 TARGETS_CORNERS := SS FF
 TARGETS_REPORTS := $(foreach corner,$(TARGETS_CORNERS),$(TARGETS_DIR)/port_clocks_$(corner).txt)
 
-$(TARGETS_DIR)/port_clocks_%.txt: $(TARGETS_DEF) flow/report_port_clocks.tcl flow/settings.tcl constraints/func.sdc
+TARGETS_SDC ?= constraints/func.sdc
+
+$(TARGETS_DIR)/port_clocks_%.txt: $(TARGETS_DEF) flow/report_port_clocks.tcl flow/settings.tcl $(TARGETS_SDC)
 	@mkdir -p $(@D)
 	@rm -f $@
 	@echo "port clocks at $*: $(TARGETS_DEF), log in $(TARGETS_DIR)/port_clocks_$*.log"
 	@start=$$(date +%s); \
-	  FLOW_DEF=$(TARGETS_DEF) FLOW_CORNER=$* FLOW_REPORT=$@.part FLOW_SDC=constraints/func.sdc \
+	  FLOW_DEF=$(TARGETS_DEF) FLOW_CORNER=$* FLOW_REPORT=$@.part FLOW_SDC=$(TARGETS_SDC) \
 	  $(PNR_RUN) flow/report_port_clocks.tcl > $(TARGETS_DIR)/port_clocks_$*.log 2>&1 || \
 	  { tail -n 20 $(TARGETS_DIR)/port_clocks_$*.log; exit 1; }; \
 	  mv $@.part $@; echo "port clocks at $*: $$(( $$(date +%s) - start )) s"
 
+TARGETS_SCHEDULE ?= $(PYTHON) model/schedule.py
+
 check_targets: $(TARGETS_DEF) $(TARGETS_REPORTS)
 	$(PYTHON) scripts/check_targets.py --def $(TARGETS_DEF) --floorplan-report $(PNR_DIR)/reports/floorplan.txt \
-	  --port-clocks $(TARGETS_REPORTS) --lanes $(LANES) $(TARGETS_FLAGS)
+	  --port-clocks $(TARGETS_REPORTS) --lanes $(LANES) --schedule "$(TARGETS_SCHEDULE)" $(TARGETS_FLAGS)
 
 # The check must fail on an SLVT limit below the share of the layout
 check_targets_bad: $(TARGETS_DEF)
@@ -154,7 +158,7 @@ check_targets_bad: $(TARGETS_DEF)
 # Every check, and each on its bad input
 checks: scan_shift xcheck xcheck_netlist reset_assertion check_targets
 
-checks_bad: scan_shift_bad scan_shift_spare_bad xcheck_bad reset_assertion_bad check_targets_bad schedule_bad
+checks_bad: scan_shift_bad scan_shift_spare_bad xcheck_bad reset_assertion_bad check_targets_bad schedule_bad stage_table_bad
 
 # The schedule check must fail on a table that gives X to lane 3 and has two lanes write X into one bank in one cycle
 SCHEDULE_BAD_DIR ?= $(CHECKS_DIR)/schedule_bad
@@ -174,3 +178,25 @@ schedule_bad: model/schedule.py rtl/minv_schedule_pkg.sv $(SCHEDULE_BAD_EDIT)
 	  grep -q '^  LANES=4: lane 3 writes X, which only lanes 0 and 1 may$$' $$log && \
 	  echo "schedule_bad: the check fails on X written by lane 3 and on the two X writes of each subcarrier alone" || \
 	  { echo "schedule_bad: the check did not fail as it should"; exit 1; }
+
+# A candidate stage table through the generator and the schedule check, both latencies printed
+SCHEDULE_CANDIDATE ?= tests/cases/lane_stages_extra_stage.txt
+SCHEDULE_CANDIDATE_DIR := $(CHECKS_DIR)/schedule_candidate
+
+.PHONY: schedule_candidate stage_table_bad
+
+schedule_candidate: model/schedule.py $(SCHEDULE_CANDIDATE)
+	@mkdir -p $(SCHEDULE_CANDIDATE_DIR)
+	$(PYTHON) model/schedule.py gen --lanes 4 --stages $(SCHEDULE_CANDIDATE) --package $(SCHEDULE_CANDIDATE_DIR)/minv_schedule_pkg.sv \
+	  > $(SCHEDULE_CANDIDATE_DIR)/gen.log 2>&1 || { tail -n 3 $(SCHEDULE_CANDIDATE_DIR)/gen.log; exit 1; }
+	$(PYTHON) model/schedule.py check --lanes 4 --stages $(SCHEDULE_CANDIDATE) --package $(SCHEDULE_CANDIDATE_DIR)/minv_schedule_pkg.sv \
+	  > $(SCHEDULE_CANDIDATE_DIR)/check.log 2>&1; status=$$?; grep -v 'no schedule with' $(SCHEDULE_CANDIDATE_DIR)/check.log; exit $$status
+
+# The generator must stop on a stage table without the lane's write stage
+stage_table_bad:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) model/schedule.py check --lanes 4 --stages tests/cases/lane_stages_bad.txt > $(CHECKS_DIR)/stage_table_bad.log 2>&1; \
+	  status=$$?; cat $(CHECKS_DIR)/stage_table_bad.log; \
+	  test $$status != 0 && grep -q 'no line for lane_write' $(CHECKS_DIR)/stage_table_bad.log && \
+	  echo "stage_table_bad: the generator stops on the missing lane_write line" || \
+	  { echo "stage_table_bad: the generator did not stop as it should"; exit 1; }

@@ -9,6 +9,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 PACKAGE = ROOT / "rtl" / "minv_schedule_pkg.sv"
+STAGE_TABLE = ROOT / "model" / "stages" / "release.txt"
 
 II = {2: 32, 3: 21, 4: 16, 5: 13}
 TILE = 64
@@ -18,12 +19,49 @@ SUBCARRIER_LIMIT = 44
 X_ENTRIES = ["x00", "x01", "x02", "x03", "x11", "x12", "x13", "x22", "x23", "x33"]
 R_ENTRIES = ["r01", "r02", "r03", "r12", "r13", "r23"]
 UPPER_PAIRS = [("x23", "x13"), ("x13", "x03"), ("x12", "x02")]
-EARLIEST_LAST = {"x23": 6, "x12": 7, "x01": 8, "x13": 13, "x02": 14, "x03": 20}
-
-R_COPY = 2
-R_READABLE = 3
 BYPASS = 32
 Q_BASE = 16
+STAGE_NAMES = ["factor_read", "reciprocal", "lane_recip", "lane_write", "weight_write"]
+
+
+def read_stages(path):
+    # One "name cycles" line for each stage of STAGE_NAMES, # starts a comment
+    stages = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        line = line.split("#")[0].strip()
+        if not line:
+            continue
+        words = line.split()
+        if len(words) != 2 or words[0] not in STAGE_NAMES or not words[1].isdigit():
+            raise SystemExit(f"{path}:{number}: not a stage line: {line}")
+        if words[0] in stages:
+            raise SystemExit(f"{path}:{number}: {words[0]} given twice")
+        stages[words[0]] = int(words[1])
+    missing = [name for name in STAGE_NAMES if name not in stages]
+    if missing:
+        raise SystemExit(f"{path}: no line for {', '.join(missing)}")
+    if not 0 < stages["lane_recip"] < stages["lane_write"]:
+        raise SystemExit(f"{path}: lane_recip must lie between L0 and lane_write")
+    return stages
+
+
+def set_stages(stages):
+    # Derive the schedule's offsets and distances from the stage table
+    global R_COPY, R_READABLE, RECIPROCAL, LANE_RECIP, LANE_WRITE, X_READABLE, W_GATHER, Q_LEAD, EARLIEST_LAST
+    R_COPY = stages["factor_read"]
+    R_READABLE = R_COPY + 1
+    RECIPROCAL = stages["reciprocal"]
+    LANE_RECIP = stages["lane_recip"]
+    LANE_WRITE = stages["lane_write"]
+    X_READABLE = LANE_WRITE + 1
+    W_GATHER = LANE_WRITE + stages["weight_write"]
+    Q_LEAD = stages["factor_read"]
+    EARLIEST_LAST = {}
+    for name in ["x23", "x12", "x01"]:
+        EARLIEST_LAST[name] = diag_readable(int(name[2]))
+    for above, below in UPPER_PAIRS:
+        EARLIEST_LAST[below] = EARLIEST_LAST[above] + LANE_WRITE
+
 
 Op = namedtuple("Op", "valid group wterm first last a_sel b_sel dest row")
 OP_FIELDS = [("valid", 1), ("group", 2), ("wterm", 1), ("first", 1), ("last", 1),
@@ -31,7 +69,7 @@ OP_FIELDS = [("valid", 1), ("group", 2), ("wterm", 1), ("first", 1), ("last", 1)
 
 
 def diag_readable(j):
-    return 2 + (3 - j) + 3 + 1
+    return R_COPY + (3 - j) + RECIPROCAL + 1
 
 
 def x_index(i, j):
@@ -96,8 +134,8 @@ class Schedule:
             self.first.setdefault(term.element.name, term)
             self.last[term.element.name] = term
         w_offsets = [t for (t, _, term) in self.slots if term.element.wterm]
-        self.q_read = min(w_offsets) - 2
-        self.w_write = max(w_offsets) + 8
+        self.q_read = min(w_offsets) - Q_LEAD
+        self.w_write = max(w_offsets) + W_GATHER
         last_use = max(self.bank_uses())
         self.banks = 1
         while self.banks * self.ii + R_COPY <= last_use:
@@ -109,9 +147,9 @@ class Schedule:
         for (t, _, term) in self.slots:
             yield t
             if not term.element.wterm:
-                yield t + 3
+                yield t + LANE_RECIP
                 if term is self.last[term.element.name]:
-                    yield t + 7
+                    yield t + LANE_WRITE
 
     def params(self):
         return {"ii": self.ii, "banks": self.banks, "groups": self.groups,
@@ -126,7 +164,7 @@ class Schedule:
         for (t, lane, term) in self.slots:
             element = term.element
             b_sel = term.b_sel
-            if not element.wterm and term.b_name in last and last[term.b_name][0] + 7 == t:
+            if not element.wterm and term.b_name in last and last[term.b_name][0] + LANE_WRITE == t:
                 b_sel = BYPASS + last[term.b_name][1]
             key = (t % self.ii, lane)
             if key in table:
@@ -172,18 +210,18 @@ class Search:
         bound = EARLIEST_LAST[name]
         for above, below in UPPER_PAIRS:
             if below == name and above in self.done:
-                bound = max(bound, self.done[above][1] + 7)
+                bound = max(bound, self.done[above][1] + LANE_WRITE)
         return bound
 
     def x_ready(self, name):
         i, j = int(name[1]), int(name[2])
         if i == j:
             return diag_readable(j)
-        return self.done[name][1] + 7
+        return self.done[name][1] + LANE_WRITE
 
     def x_terms(self, element):
         def ready(term):
-            return max(self.x_ready(term.b_name), R_READABLE, diag_readable(element.i) - 3)
+            return max(self.x_ready(term.b_name), R_READABLE, diag_readable(element.i) - LANE_RECIP)
         terms = sorted(element.terms, key=lambda term: (term is element.terms[0], ready(term)))
         earliest = max(ready(term) - n for n, term in enumerate(terms))
 
@@ -198,7 +236,7 @@ class Search:
         def ready(term):
             if term.element.i == term.k:
                 return diag_readable(term.k)
-            return self.x_last(term.a_name) + 8
+            return self.x_last(term.a_name) + X_READABLE
         terms = sorted(element.terms, key=ready)
         earliest = max(ready(term) - n for n, term in enumerate(terms))
         return terms, max(earliest, self.first_w)
@@ -283,8 +321,8 @@ class Search:
 
 def solve(lanes, progress=False):
     # Take the earliest last W term, then the shortest element latency.
-    for last_w in range(EARLIEST_LAST["x03"] + 8, SUBCARRIER_LIMIT - 8 + 1):
-        for latency_limit in range(7, ELEMENT_LIMIT + 1):
+    for last_w in range(EARLIEST_LAST["x03"] + X_READABLE, SUBCARRIER_LIMIT - W_GATHER + 1):
+        for latency_limit in range(LANE_WRITE, ELEMENT_LIMIT + 1):
             search = Search(lanes, last_w, latency_limit)
             if search.place_x(0):
                 return search.schedule()
@@ -501,14 +539,14 @@ class Checker:
         # File the register-file write of each element of X, at L7 of its last term
         for element in X_ELEMENTS:
             cycle, lane = last[element.name]
-            self.x_writes[(cycle + 7, n % banks)].append((lane, n, element.name))
+            self.x_writes[(cycle + LANE_WRITE, n % banks)].append((lane, n, element.name))
 
         # Readiness of register-file entries
         ready = {}
         for j in range(4):
             ready[f"x{j}{j}"] = start + diag_readable(j)
         for element in X_ELEMENTS:
-            ready[element.name] = last[element.name][0] + 8
+            ready[element.name] = last[element.name][0] + X_READABLE
 
         def bank_read(cycle, what):
             if cycle >= reuse:
@@ -522,7 +560,7 @@ class Checker:
                     if cycle < ready[a_name]:
                         self.fail(f"{term}: {a_name} read at {cycle}, readable from {ready[a_name]}")
                     bank_read(cycle, a_name)
-                    q_first = start + self.params["q_read"] + 2
+                    q_first = start + self.params["q_read"] + Q_LEAD
                     if not q_first <= cycle < q_first + ii:
                         self.fail(f"{term}: Q read outside its window {q_first} to {q_first + ii - 1}")
                     continue
@@ -532,18 +570,18 @@ class Checker:
                 b_name = f"x{k}{name[2]}"
                 if op.b_sel >= BYPASS:
                     producer = last.get(b_name)
-                    if b_name not in last or producer != (cycle - 7, op.b_sel - BYPASS):
+                    if b_name not in last or producer != (cycle - LANE_WRITE, op.b_sel - BYPASS):
                         self.fail(f"{term}: bypass from lane {op.b_sel - BYPASS} does not carry {b_name}")
                 else:
                     if cycle < ready[b_name]:
                         self.fail(f"{term}: {b_name} read at {cycle}, readable from {ready[b_name]}")
                     bank_read(cycle, b_name)
                 d_name = f"d{op.row}"
-                if cycle + 3 < start + diag_readable(op.row):
-                    self.fail(f"{term}: {d_name} read at {cycle + 3}, "
+                if cycle + LANE_RECIP < start + diag_readable(op.row):
+                    self.fail(f"{term}: {d_name} read at {cycle + LANE_RECIP}, "
                               f"readable from {start + diag_readable(op.row)}")
-                bank_read(cycle + 3, d_name)
-                if op.last and cycle + 7 >= reuse:
+                bank_read(cycle + LANE_RECIP, d_name)
+                if op.last and cycle + LANE_WRITE >= reuse:
                     self.fail(f"{term}: {name} written after the bank is reused")
 
         # Fixed latencies
@@ -557,7 +595,7 @@ class Checker:
         w_cycles = [cycle for name, terms in found.items() if name[0] == "w" for cycle, *_ in terms]
         w_write = start + self.params["w_write"]
         for name, terms in found.items():
-            if name[0] == "w" and last[name][0] + 8 > w_write:
+            if name[0] == "w" and last[name][0] + W_GATHER > w_write:
                 self.fail(f"{where} {name}: result gathered after the weight write at {w_write}")
         next_w = [cycle for name, terms in runs_w(runs, n + 1) for cycle in terms]
         if next_w and min(next_w) < max(w_cycles) + 1:
@@ -649,7 +687,13 @@ def main():
     parser.add_argument("--edit", type=Path)
     parser.add_argument("--single-x-writer", type=int, nargs="*", default=[4])
     parser.add_argument("--package", type=Path, default=PACKAGE)
+    parser.add_argument("--stages", type=Path, default=STAGE_TABLE)
     args = parser.parse_args()
+
+    set_stages(read_stages(args.stages))
+    print(f"stage table {args.stages.resolve().relative_to(ROOT) if args.stages.resolve().is_relative_to(ROOT) else args.stages}: "
+          f"element written {LANE_WRITE} cycles after its last term, d read at L{LANE_RECIP}, "
+          f"R copied at {R_COPY}, weight write {W_GATHER} cycles after the last W term")
 
     schedules = {}
     for lanes in args.lanes:
