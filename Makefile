@@ -22,6 +22,7 @@ include eco/eco2_bench.mk
 include eco/eco3.mk
 include eco/eco3_bench.mk
 include findings.mk
+include grade/grade.mk
 
 # Schedule tables and vectors
 schedule:
@@ -58,13 +59,14 @@ FINAL_IGNORED_CELLS := $(TAP_CELLS)
 equivalence-flow: build/pnr/scan_stitch.v
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=build/pnr/scan_stitch.v EQ_NAME=flow EQ_IGNORED_CELLS=$(TAP_CELLS)
 
-# Whole sign-off of the base and the three ECOs: every stage to GDS, the
-# sign-off command and the project's own checks at each level
+# Whole sign-off of the base, the three ECOs and the 1 GHz speed grade: every
+# stage to GDS, the sign-off command and the project's own checks at each level
 signoff:
 	$(MAKE) --no-print-directory signoff-base
 	$(MAKE) --no-print-directory signoff-eco1
 	$(MAKE) --no-print-directory signoff-eco2
 	$(MAKE) --no-print-directory signoff-eco3
+	$(MAKE) --no-print-directory signoff-grade
 
 signoff-base:
 	$(MAKE) --no-print-directory gds
@@ -105,7 +107,7 @@ equivalence-final: build/pnr/final.v
 ci:
 	$(MAKE) --no-print-directory model-test
 	$(MAKE) --no-print-directory generated-check
-	$(MAKE) --no-print-directory schedule_bad
+	$(MAKE) --no-print-directory schedule_bad stage_table_bad
 	$(MAKE) --no-print-directory ci-signoff
 	$(MAKE) --no-print-directory eco2-patch-check eco2-patch-check-bad
 	$(MAKE) --no-print-directory eco1-bench eco1-bench-bad

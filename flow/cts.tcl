@@ -128,6 +128,7 @@ foreach entry $macro_clocks {
   }
 }
 set index 0
+set feeds [dict create]
 foreach entry $macro_clocks {
   lassign $entry inst root
   set pin [$inst findITerm $macro_clock_pin]
@@ -152,6 +153,28 @@ foreach entry $macro_clocks {
       break
     }
     set source [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$macro_clock_feed} {
+    if {![dict exists $feeds $source]} {
+      set feed_index [dict size $feeds]
+      set feed [odb::dbInst_create $block $buffer_master macro_clock_feed_$feed_index]
+      set feed_net [odb::dbNet_create $block macro_clock_fed_$feed_index]
+      $feed_net setSigType CLOCK
+      [$feed findITerm A] connect $source
+      [$feed findITerm Y] connect $feed_net
+      set feed_driver [$source getFirstOutput]
+      if {$feed_driver eq "NULL"} {
+        set feed_x $pin_x
+        set feed_y $pin_y
+      } else {
+        lassign [$feed_driver getAvgXY] ok feed_x feed_y
+      }
+      $feed setLocation $feed_x $feed_y
+      $feed setPlacementStatus PLACED
+      puts [format "clock tree: feed %s on %s" [$feed getName] [$source getName]]
+      dict set feeds $source $feed_net
+    }
+    set source [dict get $feeds $source]
   }
   set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
   set net [odb::dbNet_create $block macro_clock_$index]

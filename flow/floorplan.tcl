@@ -53,6 +53,10 @@ set row_height 0.27
 set core_area [expr {($std_area + $scan_increase + $macro_area) / $utilisation}]
 set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
 set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
+# A variant of a released block keeps the released outline
+if {$keep_frozen_outline} {
+  lassign $frozen_core core_width core_height
+}
 set achieved [expr {($std_area + $scan_increase + $macro_area) / ($core_width * $core_height)}]
 puts [format "core: %.3f x %.3f um, utilisation %.2f%%, aspect %.3f" \
   $core_width $core_height [expr {100 * $achieved}] [expr {$core_width / $core_height}]]

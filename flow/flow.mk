@@ -7,7 +7,9 @@ PNR_SDC ?= constraints/func.sdc
 PNR_IMAGE ?= doc/images/placement.png
 PNR_IMAGE_RESOLUTION ?= 0.15
 FLOW_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
+# Settings of a variant, such as the speed grade, read after flow/settings.tcl
+PNR_VARIANT_SETTINGS ?=
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(PNR_VARIANT_SETTINGS) $(wildcard $(PNR_HOOKS)/*.tcl)
 
 .PHONY: floorplan scan_swap place_global scan_stitch place route_trial picture check_floorplan check_floorplan_bad FORCE
 
@@ -27,6 +29,7 @@ define run_stage
 	@echo "$(1): log in $(PNR_DIR)/$(1).log"
 	@start=$$(date +%s); \
 	  FLOW_BUILD=$(PNR_DIR) FLOW_NETLIST=$(PNR_NETLIST) FLOW_SDC=$(PNR_SDC) FLOW_RTL="$(FLOW_RTL)" \
+	  FLOW_VARIANT_SETTINGS="$(PNR_VARIANT_SETTINGS)" \
 	  $(PNR_RUN) flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 || { tail -n 30 $(PNR_DIR)/$(1).log; exit 1; }; \
 	  echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(PNR_DIR)/reports/$(1).time
 endef

@@ -19,6 +19,9 @@ set aspect 1.6
 # Outline fixed at RTL freeze, from 46% and 1.6:1 of the frozen netlist (LANES=4)
 set frozen_die {283.554 178.740}
 set frozen_core {279.234 174.420}
+# A variant that replaces the released block in place takes the frozen
+# outline instead of sizing the core from its netlist.
+set keep_frozen_outline 0
 set core_margin 2.16
 set north_strip 14.04
 set middle_band_min 30.0
@@ -142,6 +145,9 @@ set macro_clock_pin clk
 # need 50 ps of hold, and on the leaf's own level the write data took about
 # 1,000 hold buffers.
 set macro_clock_advance 1
+# With a feed, the macros' buffers hang on a buffer of their own at that level,
+# so that the net they join keeps the load that the tree was balanced for.
+set macro_clock_feed 0
 
 # Timing repair at both corners
 set corners {ss SS ff FF}
@@ -159,4 +165,9 @@ set port_buffer BUFx3_ASAP7_75t_R
 set filler_cells {}
 foreach vt $vts {
   lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# Settings of a variant, such as the speed grade
+if {[info exists ::env(FLOW_VARIANT_SETTINGS)] && $::env(FLOW_VARIANT_SETTINGS) ne {}} {
+  source $::env(FLOW_VARIANT_SETTINGS)
 }

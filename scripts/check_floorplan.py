@@ -318,6 +318,8 @@ def main():
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--limits", default="signoff/minv.limits.toml")
     parser.add_argument("--design", default="design.json")
+    parser.add_argument("--pin-order", help="released pin-order view (CSV) whose pin places a variant keeps")
+    parser.add_argument("--macro-def", help="released layout whose macro places a variant keeps")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -700,6 +702,42 @@ def main():
         if moved:
             raise CheckError(f"{len(moved)} macros moved or turned since the base, {moved[0]} the first")
         return f"{len(macros)} macros at their places and orientations in {args.base_def}"
+
+    # Hold every signal pin to its place and layer in the released pin-order view
+    def pin_places():
+        import csv
+        with open(args.pin_order, newline="") as source:
+            rows = [row for row in csv.reader(line for line in source if not line.startswith("#"))]
+        header, rows = rows[0], rows[1:]
+        released = {}
+        for row in rows:
+            entry = dict(zip(header, row))
+            released[entry["port"]] = (entry["layer"], float(entry["x_um"]), float(entry["y_um"]))
+        placed = {}
+        for name, pin in design["pins"].items():
+            if pin["special"]:
+                continue
+            x1, y1, x2, y2 = pin_rect(pin)
+            placed[name] = (pin["shapes"][0][0], (x1 + x2) / 2, (y1 + y2) / 2)
+        if set(placed) != set(released):
+            extra = sorted(set(placed) - set(released)) + sorted(set(released) - set(placed))
+            raise CheckError(f"{len(placed)} pins against {len(released)} in {args.pin_order}, {extra[0]} differs")
+        moved = [name for name in placed if placed[name][0] != released[name][0] or
+                 abs(placed[name][1] - released[name][1]) > 0.0005 or abs(placed[name][2] - released[name][2]) > 0.0005]
+        if moved:
+            name = moved[0]
+            raise CheckError(f"{len(moved)} pins off their released place or layer, such as {name} "
+                             f"at {placed[name]} against {released[name]}")
+        return f"{len(placed)} pins at their places and layers in {args.pin_order}"
+
+    # A variant that replaces the released block keeps its pins and macro places
+    if args.base_def is None:
+        if args.pin_order is not None:
+            checker.run("pin places", pin_places)
+        if args.macro_def is not None:
+            args.base_def = args.macro_def
+            checker.run("macro places", macro_places)
+            args.base_def = None
 
     # An ECO layout keeps the floorplan of the base, while its spares and chains have changed
     if args.base_def is not None:
