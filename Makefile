@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
 CONFIG := signoff/minv.toml
 
-.PHONY: all signoff signoff-base signoff-eco1 signoff-eco2 signoff-eco3 schedule vectors model-test generated-check bench mutants ci-signoff early equivalence-flow equivalence-final ci clean
+.PHONY: all signoff signoff-base signoff-eco1 signoff-eco2 signoff-eco3 schedule vectors model-test generated-check bench mutants ci-signoff ci-signoff-grade early equivalence-flow equivalence-final ci clean
 
 all: place
 
@@ -23,6 +23,7 @@ include eco/eco3.mk
 include eco/eco3_bench.mk
 include findings.mk
 include grade/grade.mk
+include grade/grade_bench.mk
 
 # Schedule tables and vectors
 schedule:
@@ -44,6 +45,10 @@ mutants:
 
 ci-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
+
+# The speed grade's bench in the sign-off command
+ci-signoff-grade: $(GRADE_DIR)/rtl/patched $(GRADE_DIR)/tb/patched $(GRADE_BENCH_INPUTS)
+	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench --out build/signoff/ci_grade
 
 early: build/pnr/scan_stitch.def
 	$(SIGNOFF) run $(CONFIG) --early build/pnr/scan_stitch.def --out build/signoff/early
@@ -113,14 +118,17 @@ ci:
 	$(MAKE) --no-print-directory eco1-bench eco1-bench-bad
 	$(MAKE) --no-print-directory eco2-bench eco2-bench-bad
 	$(MAKE) --no-print-directory eco3-patch-check eco3-bench eco3-bench-bad eco3-bench-summary-bad
+	$(MAKE) --no-print-directory grade-schedule grade-bench grade-bench-bad grade-latency grade-latency-bad
+	$(MAKE) --no-print-directory grade-flag-race-bad grade-saturation-cases grade-saturation-cases-bad grade-saturation-generator-bad
+	$(MAKE) --no-print-directory ci-signoff-grade
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory scan_stitch
 	$(MAKE) --no-print-directory equivalence-flow
 	$(MAKE) --no-print-directory equivalence-bad
-	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory -j 3 early place grade-early
 	$(MAKE) --no-print-directory check_floorplan
 	$(MAKE) --no-print-directory check_floorplan_bad
+	$(MAKE) --no-print-directory grade-check-floorplan grade-check-floorplan-bad
 	$(MAKE) --no-print-directory xcheck xcheck_bad
 	$(MAKE) --no-print-directory sync_late sync_late_bad
 	$(MAKE) --no-print-directory flag_race_short flag_race_short_bad

@@ -66,7 +66,7 @@ grade-route-trial-only:
 
 # Constraints and taps of the placed grade, before routing
 grade-early: grade-place
-	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_DIR)/pnr/scan_stitch.def --out build/signoff/minv_1ghz_early
+	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_DIR)/pnr/place.def --out build/signoff/minv_1ghz_early
 
 # Floorplan and scan check of the placed grade, held to the released pins and macro places
 GRADE_FLOORPLAN_FLAGS = --pin-order doc/pin_order.csv --macro-def $(PNR_DIR)/place.def \
@@ -146,3 +146,22 @@ endpoints-1ghz: $(ECO3_DIR)/final.v $(ENDPOINTS_SPEF) scripts/endpoints.tcl scri
 	$(PYTHON) scripts/endpoints.py --released $(ENDPOINTS_DIR)/released.tsv --grade $(ENDPOINTS_DIR)/grade.tsv \
 	  --released-bound $(ENDPOINTS_RELEASED_BOUND) --grade-bound $(ENDPOINTS_GRADE_BOUND) \
 	  --source "$(ENDPOINTS_SOURCE)" --out runs/endpoints_1ghz.rst
+
+# Picture of the routed grade
+.PHONY: grade-picture
+
+grade-picture: doc/images/grade_1ghz.png
+
+doc/images/grade_1ghz.png: $(GRADE_DIR)/pnr/final.def flow/routed_picture.tcl flow/settings.tcl
+	@mkdir -p $(@D) $(GRADE_DIR)/pnr/reports
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(GRADE_DIR)/pnr/final.def FLOW_IMAGE=$(GRADE_DIR)/pnr/reports/routed.png \
+	  FLOW_RESOLUTION=0.1 openroad -exit flow/routed_picture.tcl > $(GRADE_DIR)/pnr/routed_picture.log 2>&1 || \
+	  { tail -n 20 $(GRADE_DIR)/pnr/routed_picture.log; exit 1; }
+	convert $(GRADE_DIR)/pnr/reports/routed.png -resize 1000x -colors 32 $@
+	@ls -l $@
+
+# Hold buffers of the grade by endpoint class
+.PHONY: grade-hold-report
+
+grade-hold-report: $(GRADE_DIR)/rtl/patched
+	$(GRADE_FLOW) hold_report
