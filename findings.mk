@@ -47,6 +47,7 @@ WORST_PATHS_NAME ?= $(notdir $(WORST_PATHS_SIGNOFF))
 WORST_PATHS_TITLE ?= Base revision
 WORST_PATHS_DIR ?= build/worst_paths/$(WORST_PATHS_NAME)
 WORST_PATHS_RST ?= runs/worst_paths.rst
+WORST_PATHS_RUN ?= $(error give WORST_PATHS_RUN, the sign-off run and its commit as the record names them)
 WORST_PATHS_SCENES := func_SS func_FF shift_SS shift_FF
 
 worst-paths:
@@ -64,7 +65,8 @@ worst-paths:
 	  tail -n 1 $(WORST_PATHS_DIR)/own_$$scene.log; \
 	done
 	$(PYTHON) scripts/worst_paths.py record --signoff $(WORST_PATHS_SIGNOFF) --out $(WORST_PATHS_DIR) \
-	  --netlist $(WORST_PATHS_NETLIST) --name $(WORST_PATHS_NAME) --title "$(WORST_PATHS_TITLE)" --rst $(WORST_PATHS_RST)
+	  --netlist $(WORST_PATHS_NETLIST) --name $(WORST_PATHS_NAME) --title "$(WORST_PATHS_TITLE)" --rst $(WORST_PATHS_RST) \
+	  --run "$(WORST_PATHS_RUN)"
 
 # The generator must stop on a setup report cut inside a path of clk
 WORST_PATHS_BAD_DIR := build/worst_paths/bad

@@ -17,7 +17,7 @@ Each run was made on the base as signed off in the seventh whole run
 
     signoff run signoff/minv.toml --only drc --seed N -j 4 --out OUT
 
-for N = 1 to 5, OUT being /var/cache/findings/drc/base_seedN. The summary
+for N = 1 to 5, OUT being a folder of its own for each seed. The summary
 below comes from scripts/drc_seeds.py, run on the seventh run's sign-off
 folder and the five seed folders. The normal run passes no seed. A run with seed 0, stopped
 once it had written its windows, drew exactly the normal run's 105, so the

@@ -271,7 +271,7 @@ def write_record(args):
     sections.append("-" * len(title))
     sections.append("")
     sections.extend(textwrap.wrap(
-        f"The sign-off run is read from ``{args.signoff}`` and the netlist from ``{args.netlist}``. "
+        f"The sign-off run is {args.run}, with the final netlist of its layout. "
         "The wire delay, its share and the own slack come from the own timing session, and every other "
         "figure from the sign-off's report.", 79, break_long_words=False, break_on_hyphens=False))
     sections.append("")
@@ -377,6 +377,7 @@ def main():
     record.add_argument("--name", required=True, help="name of the revision's section")
     record.add_argument("--title", required=True)
     record.add_argument("--rst", required=True)
+    record.add_argument("--run", required=True, help="how the record names the sign-off run and its commit")
     args = parser.parse_args()
     try:
         return write_requests(args) if args.command == "requests" else write_record(args)
