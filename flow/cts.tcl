@@ -187,6 +187,40 @@ foreach entry $macro_clocks {
   puts [format "clock tree: macro %s joins leaf %s, %.1f um away" [$inst getName] [$nearest getName] [micron $nearest_distance]]
   incr index
 }
+
+# Give a clock gate that the tree moved away from its scan enable driver a
+# buffer of its own beside it, so that its test enable pin has no long branch
+if {$gate_enable_buffer_distance > 0} {
+  set enable_master [$db findMaster $gate_enable_buffer]
+  set gate_index 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+      continue
+    }
+    lassign [$pin getAvgXY] ok pin_x pin_y
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set distance [micron [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]]
+    if {$distance <= $gate_enable_buffer_distance} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $enable_master gate_enable_buffer_$gate_index]
+    set local [odb::dbNet_create $block gate_enable_$gate_index]
+    $pin disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $local
+    $pin connect $local
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "clock tree: gate %s takes its enable through %s, %.1f um from the driver %s" \
+      [$inst getName] [$buffer getName] $distance [[$driver getInst] getName]]
+    incr gate_index
+  }
+}
 detailed_placement
 check_placement
 

@@ -148,6 +148,10 @@ set macro_clock_advance 1
 # With a feed, the macros' buffers hang on a buffer of their own at that level,
 # so that the net they join keeps the load that the tree was balanced for.
 set macro_clock_feed 0
+# A clock gate that the tree builder leaves further than this from the driver
+# of its test enable gets a buffer of that enable beside it (0: none).
+set gate_enable_buffer_distance 0
+set gate_enable_buffer BUFx2_ASAP7_75t_R
 
 # Timing repair at both corners
 set corners {ss SS ff FF}

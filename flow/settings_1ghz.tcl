@@ -18,3 +18,9 @@ set wns_target -50.0
 # The grade replaces the released block in the SoC floorplan, so it keeps the
 # released outline; the utilisation follows from its netlist.
 set keep_frozen_outline 1
+
+# The tree builder moves clock gates after the scan enable tree was built at
+# placement. In the first full pass the pass-through's second-stage gate lay
+# about 180 um from the buffer that drives its test enable, and the sign-off
+# read 349.5 ps of slew there at SS, over the limit of 320 ps.
+set gate_enable_buffer_distance 40.0
