@@ -113,8 +113,10 @@ GRADE_CHECK_VARS = CHECKS_DIR=$(GRADE_DIR)/checks RTL_FILES="$(GRADE_RTL)" SCAN_
   TARGETS_DEF=$(GRADE_DIR)/pnr/final.def TARGETS_SDC=$(GRADE_SDC) TARGETS_FLAGS=--rounding PNR_DIR=$(GRADE_DIR)/pnr \
   TARGETS_SCHEDULE="$(PYTHON) model/schedule.py --stages $(GRADE_STAGES) --package $(GRADE_DIR)/rtl/minv_schedule_pkg.sv"
 
+# The checks run under the grade's flow variables, so that the layout files
+# they name are the grade's and no stage is built again with the base's netlist
 grade-checks: $(GRADE_DIR)/rtl/patched $(GRADE_DIR)/pnr/final.def
-	$(MAKE) --no-print-directory scan_shift xcheck xcheck_netlist reset_assertion check_targets $(GRADE_CHECK_VARS)
+	$(GRADE_FLOW) scan_shift xcheck xcheck_netlist reset_assertion check_targets $(GRADE_CHECK_VARS)
 	$(MAKE) --no-print-directory grade-check-floorplan grade-pin-order
 
 # Whole sign-off of the grade: layout to GDS, proof, sign-off command and own checks
