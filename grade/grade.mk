@@ -76,16 +76,28 @@ grade-check-floorplan: grade-place $(PNR_DIR)/place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(GRADE_DIR)/pnr/place.def --floorplan-def $(GRADE_DIR)/pnr/scan_swap.def \
 	  --chains $(GRADE_DIR)/pnr/chains.txt $(GRADE_FLOORPLAN_FLAGS)
 
-# The check must fail on the bad layout's moved pin and turned macro
-grade-check-floorplan-bad: $(PNR_DIR)/place.def
-	@mkdir -p $(GRADE_DIR)
-	@$(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def $(GRADE_FLOORPLAN_FLAGS) \
-	  > $(GRADE_DIR)/check_floorplan_bad.log 2>&1; \
-	  status=$$?; grep '^FAIL' $(GRADE_DIR)/check_floorplan_bad.log; \
-	  test $$status = 1 && grep -q '^FAIL pin places: 1 pins off' $(GRADE_DIR)/check_floorplan_bad.log && \
-	  grep -q '^FAIL macro places: 1 macros moved or turned' $(GRADE_DIR)/check_floorplan_bad.log && \
-	  echo "grade-check-floorplan-bad: the check fails on the moved pin and the turned macro" || \
-	  { echo "grade-check-floorplan-bad: the check did not fail as it should"; exit 1; }
+# The check must fail on a pin-order view with one pin moved by a site, and on
+# the bad layout's turned macro
+grade-check-floorplan-bad: $(PNR_DIR)/place.def $(PNR_DIR)/scan_swap.def $(PNR_DIR)/chains.txt
+	@mkdir -p $(GRADE_DIR)/floorplan_bad
+	@sed 's/^\(Issue and completion,issue_valid,issue_valid,,in,north,[0-9]*,M5,\)\([0-9.]*\)/\1MOVED\2/' doc/pin_order.csv | \
+	  awk -F, -v OFS=, '$$9 ~ /^MOVED/ { sub(/^MOVED/, "", $$9); $$9 = sprintf("%.3f", $$9 + 0.054) } { print }' \
+	  > $(GRADE_DIR)/floorplan_bad/pin_order.csv
+	@cmp -s doc/pin_order.csv $(GRADE_DIR)/floorplan_bad/pin_order.csv && { echo "grade-check-floorplan-bad: no pin moved"; exit 1; } || true
+	@$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/place.def --floorplan-def $(PNR_DIR)/scan_swap.def \
+	  --chains $(PNR_DIR)/chains.txt --pin-order $(GRADE_DIR)/floorplan_bad/pin_order.csv \
+	  > $(GRADE_DIR)/floorplan_bad/pins.log 2>&1; \
+	  status=$$?; grep '^FAIL' $(GRADE_DIR)/floorplan_bad/pins.log; \
+	  test $$status = 1 && grep -q '^FAIL pin places: 1 pins off their released place or layer, such as issue_valid' \
+	    $(GRADE_DIR)/floorplan_bad/pins.log && \
+	  test $$(grep -c '^FAIL' $(GRADE_DIR)/floorplan_bad/pins.log) = 1 || \
+	  { echo "grade-check-floorplan-bad: the check did not fail on the moved pin alone"; exit 1; }
+	@$(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --macro-def $(PNR_DIR)/place.def \
+	  > $(GRADE_DIR)/floorplan_bad/macros.log 2>&1; \
+	  status=$$?; grep '^FAIL macro places' $(GRADE_DIR)/floorplan_bad/macros.log; \
+	  test $$status = 1 && grep -q '^FAIL macro places: 1 macros moved or turned' $(GRADE_DIR)/floorplan_bad/macros.log && \
+	  echo "grade-check-floorplan-bad: the check fails on the moved pin and on the turned macro" || \
+	  { echo "grade-check-floorplan-bad: the check did not fail on the turned macro"; exit 1; }
 
 # Proof of the grade's final netlist against its RTL
 grade-equivalence: $(GRADE_DIR)/rtl/patched
