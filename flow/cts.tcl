@@ -188,10 +188,35 @@ foreach entry $macro_clocks {
   incr index
 }
 
-# Give a clock gate that the tree moved away from its scan enable driver a
-# buffer of its own beside it, so that its test enable pin has no long branch
+# Join a clock gate that the tree moved away from its scan enable branch to
+# the branch nearest its new place, so that its test enable pin has no long
+# wire. The branches are the nets that carry scan_en itself: those that it
+# reaches through buffers and an even number of inverters, as repair puts
+# inverter pairs into the tree. A gate with no branch within the distance
+# gets a buffer of its own beside it.
 if {$gate_enable_buffer_distance > 0} {
   set enable_master [$db findMaster $gate_enable_buffer]
+  set branches {}
+  set pending [list [list [[$block findBTerm scan_en] getNet] 0]]
+  while {$pending ne {}} {
+    lassign [lindex $pending 0] net inverted
+    set pending [lrange $pending 1 end]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && !$inverted} {
+      lassign [$driver getAvgXY] ok x y
+      lappend branches [list $net $x $y]
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV)} [set load_master [[$load getMaster] getName]]]} {
+        continue
+      }
+      set output [[$load findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend pending [list $output [expr {$inverted ^ [string match INV* $load_master]}]]
+      }
+    }
+  }
   set gate_index 0
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -205,19 +230,35 @@ if {$gate_enable_buffer_distance > 0} {
     lassign [$pin getAvgXY] ok pin_x pin_y
     lassign [$driver getAvgXY] ok driver_x driver_y
     set distance [micron [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]]
-    if {$distance <= $gate_enable_buffer_distance} {
+    if {$distance <= $gate_enable_buffer_distance || [lsearch -index 0 $branches $net] < 0} {
+      continue
+    }
+    set nearest $net
+    set nearest_distance $distance
+    foreach branch $branches {
+      lassign $branch branch_net x y
+      set branch_distance [micron [expr {abs($pin_x - $x) + abs($pin_y - $y)}]]
+      if {$branch_distance < $nearest_distance} {
+        set nearest $branch_net
+        set nearest_distance $branch_distance
+      }
+    }
+    $pin disconnect
+    if {$nearest_distance <= $gate_enable_buffer_distance} {
+      $pin connect $nearest
+      puts [format "clock tree: gate %s moves its enable from %s (%.1f um) to %s (%.1f um)" \
+        [$inst getName] [$net getName] $distance [$nearest getName] $nearest_distance]
       continue
     }
     set buffer [odb::dbInst_create $block $enable_master gate_enable_buffer_$gate_index]
     set local [odb::dbNet_create $block gate_enable_$gate_index]
-    $pin disconnect
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect $nearest
     [$buffer findITerm Y] connect $local
     $pin connect $local
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
-    puts [format "clock tree: gate %s takes its enable through %s, %.1f um from the driver %s" \
-      [$inst getName] [$buffer getName] $distance [[$driver getInst] getName]]
+    puts [format "clock tree: gate %s takes its enable from %s (%.1f um) through %s" \
+      [$inst getName] [$nearest getName] $nearest_distance [$buffer getName]]
     incr gate_index
   }
 }

@@ -149,7 +149,8 @@ set macro_clock_advance 1
 # so that the net they join keeps the load that the tree was balanced for.
 set macro_clock_feed 0
 # A clock gate that the tree builder leaves further than this from the driver
-# of its test enable gets a buffer of that enable beside it (0: none).
+# of its test enable joins the nearest branch of the scan_en tree, or gets a
+# buffer of that enable beside it where no branch is near (0: none).
 set gate_enable_buffer_distance 0
 set gate_enable_buffer BUFx2_ASAP7_75t_R
 

@@ -22,5 +22,7 @@ set keep_frozen_outline 1
 # The tree builder moves clock gates after the scan enable tree was built at
 # placement. In the first full pass the pass-through's second-stage gate lay
 # about 180 um from the buffer that drives its test enable, and the sign-off
-# read 349.5 ps of slew there at SS, over the limit of 320 ps.
+# read 349.5 ps of slew there at SS, over the limit of 320 ps. A buffer beside
+# the gate only moved the long wire to its own input (338.3 ps in the second
+# run), so a far gate now joins the nearest branch of the tree instead.
 set gate_enable_buffer_distance 40.0
