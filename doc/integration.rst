@@ -16,10 +16,13 @@ Views
 each view back. The base revision (``base``) is taken from the routed base
 layout, and the ECO revision (``eco``) from the layout of ECO 2. The metal
 revision (``metal``) is taken from the layout of ECO 3, a metal-only change on
-the ECO revision. ``make handoff`` builds all three and stops with a message
-naming the missing file if a revision's layout has not been built yet. ``make
-handoff HANDOFF_REVISIONS="base eco"`` builds the first two alone. A whole run
-takes about three minutes for one revision.
+the ECO revision. The 1 GHz speed grade (``grade``) is taken from its own
+routed layout (build/grade/pnr), with its own constraints
+(constraints/func_1ghz.sdc) and the port budgets of its limits. ``make
+handoff`` builds all four and stops with a message naming the missing file if
+a revision's layout has not been built yet. ``make handoff
+HANDOFF_REVISIONS="base eco"`` builds the first two alone. A whole run takes
+about three minutes for one revision.
 
 .. list-table::
    :header-rows: 1
@@ -286,3 +289,51 @@ views of the ECO revision from the ECO 2 layout: the same pins and abstract,
 the same insertion delays within 0.1 ps, and the same worst slack against the
 port budgets (+0.094, +0.228 and +0.304 ns at SS, TT and FF). Use the timing models and netlist of the revision that you
 integrate, as the ECO changes the logic behind the registers and the lanes.
+
+1 GHz speed grade
+-----------------
+
+The 1 GHz speed grade is the metal revision's function built anew for clk at
+1.0 ns, in the same outline, with the same pins on the same layers and the
+same macro places, so it takes the 800 MHz block's place in the SoC floorplan
+with no change there; doc/pin_order.rst holds for it (``make grade-pin-order``
+builds its view from its layout and compares it with that page). Its
+registers, ID (revision 0x03) and the cycles of its ports are those of the
+metal revision; only the clock, and so the time of each cycle, differ
+(MINV slot interface, section "1 GHz speed grade"). Its views are in
+``build/handoff/grade/``, built and read back like the others.
+
+The core-clock port budgets keep the release's share of the period: issue
+inputs 552 ps, issue_ready and completion outputs 448 ps, QR write and
+detector address inputs 400 ps, detector data outputs 448 ps, the
+pass-through and the other functional ports 500 ps; the AHB-Lite ports and
+irq keep 1.25 ns on hclk at 2.5 ns. ``make handoff HANDOFF_REVISIONS=grade``
+on the grade's layout of commit 74bce63 read its views back with these worst
+setup slacks against the budgets:
+
+.. list-table:: Worst setup slack against the grade's port budgets, hand-off views of the grade (``make handoff``)
+   :header-rows: 1
+
+   * - corner
+     - worst slack (ns)
+     - clk tree span in the model (ns)
+     - hclk tree span in the model (ns)
+   * - SS
+     - +0.083
+     - 0.200 to 0.260
+     - 0.083 to 0.089
+   * - TT
+     - +0.190
+     - 0.152 to 0.194
+     - 0.064 to 0.069
+   * - FF
+     - +0.249
+     - 0.125 to 0.158
+     - 0.054 to 0.058
+
+The grade's SRAMs hang two tree levels above their nearest leaf through a
+feed buffer on that level's net, so the registers beside the factor SRAMs
+are not delayed by their load; they are still clocked about one buffer ahead
+of the registers that write them. The SRAM power for the IR drop is taken at
+5 mW each, scaled with the clock.
+

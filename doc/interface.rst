@@ -538,3 +538,22 @@ core domain is completed there and its response is dropped. After the release
 the bridge waits, with ahb_hreadyout low on a new transfer, until the handshake
 is idle again and for seven more hclk cycles, so that an acknowledgement still
 on its way is not taken for the new request.
+
+1 GHz speed grade
+-----------------
+
+The 1 GHz speed grade is the metal revision at clk 1.0 ns, with hclk at
+2.5 ns as before. Its ports, pins, register map, ID (revision 0x03), detector
+read timing, pass-through, issue_ready rules, conflict rules and resets are
+those of the metal revision, counted in clk cycles. What a neighbour sees
+differently is the time of completion alone: the command completes in the
+same clk cycle as in the metal revision, which at 1.0 ns comes 20% sooner.
+The cycle is stated here for both. With R the clk edge at which issue_ready
+rises after a core reset, subcarriers launch on the edges R + 15 + 16 t at
+LANES = 4. A command taken at edge n into an idle sequencer launches its first
+subcarrier at the first such edge at or after n + 2 and the others every 16
+cycles, and its cmpl_valid is high in the cycle that starts 41 cycles after the
+launch of its last subcarrier: 43 to 58 cycles after the edge that took a
+one-subcarrier command, and every 1,024 cycles for back-to-back 64-subcarrier
+tiles. The core-clock port budgets keep the release's share of the period
+(specification, 1 GHz speed grade).

@@ -1,6 +1,35 @@
 Release notes
 =============
 
+Release 1.2 (in preparation)
+----------------------------
+
+Release 1.2 is to add a fourth deliverable, the 1 GHz speed grade of the
+metal revision, to the three revisions of releases 1.0 and 1.1, which stay as
+released. It is not released yet: the whole run that builds and signs off all
+five levels with the release bars has not been made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - deliverable
+     - contents
+     - layout
+     - sign-off so far
+   * - 1 GHz speed grade
+     - the metal revision's RTL, unchanged, for clk at 1.0 ns (hclk 2.5 ns), with the core port budgets at the
+       release's share of the period; the same registers, ID (revision 0x03) and port cycles
+     - ``make grade-gds`` (build/grade/pnr): synthesised at 1.0 ns, in the released outline, pins and macro
+       places, with the spare plan of the base
+     - signoff/minv_1ghz.toml with ``--record`` on the development build of 10f7df2: SIGNOFF PASS with 28 checks;
+       the netlist proved equal to its RTL with every point decided; the release bars not yet run
+
+The grade replaces the 800 MHz block in the SoC floorplan with no change
+there. A neighbour sees it complete each command in the same clk cycle as the
+metal revision, which at 1.0 ns comes sooner (interface description, "1 GHz
+speed grade"). Its views are built by ``make handoff`` as the revision
+``grade`` (integration notes, "1 GHz speed grade").
+
 Release 1.1
 -----------
 

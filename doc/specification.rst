@@ -584,3 +584,115 @@ lose their wires and are routed again in a session of their own from the
 DEF, where every other net is held as special wires of its own shapes and
 the routing ends at M5. Their wiring is then put into the rewired DEF in
 place of the old, so that every other wire stays exactly as it was.
+
+1 GHz speed grade
+-----------------
+
+The 1 GHz speed grade (sign-off level ``minv_1ghz``) is the metal revision's
+function at 1.0 GHz at the SS corner (0.63 V, 100 C), in the released outline
+(die 283.554 x 178.740 um) and with the released pins, so that it takes the
+800 MHz block's place in the SoC floorplan. It is a new implementation of the
+metal revision's RTL (rtl/ with the three ECO patches), synthesised, placed,
+clocked and routed anew; ``make grade-rtl`` copies that RTL into
+build/grade/rtl and generates its schedule package from the grade's stage
+table, so rtl/ and the released revisions stay as released.
+
+.. list-table:: Clocks and port budgets
+   :header-rows: 1
+
+   * - item
+     - released revisions
+     - 1 GHz grade
+   * - clk period, setup and hold uncertainty
+     - 1.25 ns, 37.5 ps, 8 ps
+     - 1.0 ns, 30 ps, 8 ps
+   * - hclk period, setup and hold uncertainty
+     - 2.5 ns, 75 ps, 8 ps
+     - unchanged
+   * - scan shift, both clocks
+     - 10 ns, 300 ps
+     - unchanged
+   * - issue inputs; issue_ready and completion outputs
+     - 690 ps; 560 ps
+     - 552 ps; 448 ps
+   * - QR write inputs, detector address inputs
+     - 500 ps
+     - 400 ps
+   * - detector data outputs
+     - 560 ps
+     - 448 ps
+   * - pass-through, scan, test and reset ports
+     - 625 ps
+     - 500 ps
+   * - AHB-Lite ports and irq, on hclk
+     - 1.25 ns
+     - unchanged
+   * - SRAM power at full activity, for the IR drop
+     - 4 mW
+     - 5 mW
+
+The core ports keep the release's share of the period, as the neighbouring
+slots move to the same grade. constraints/func_1ghz.sdc states these budgets;
+shift mode keeps constraints/shift.sdc.
+
+The grade keeps every pipeline stage of the metal revision. Synthesised at
+1.0 ns, the lane multiply, the L4 scale multiply and the reciprocal unit meet
+the clock with the released stages, so the grade's stage table
+(model/stages/minv_1ghz.txt) holds the released values, and its schedule
+package is the released one:
+
+.. list-table:: The grade's stage table
+   :header-rows: 1
+
+   * - stage
+     - cycles
+     - meaning
+   * - factor_read
+     - 2
+     - R word read at offset 0, copied into the register file at 2; Q words read 2 cycles before their first W term
+   * - reciprocal
+     - 3
+     - registers from the diagonal entry to d\ :sub:`j`; the register file takes it one cycle later
+   * - lane_recip
+     - 3
+     - the lane reads d\ :sub:`i` at L3
+   * - lane_write
+     - 7
+     - the lane writes its result at L7; the L6 result is bypassed to L0 in that cycle
+   * - weight_write
+     - 1
+     - the weight write follows the last gathered result by one cycle
+
+Both fixed latencies are therefore those of the released revisions: an
+element of X reaches its use in the next row in 7 cycles (at most 9), and a
+subcarrier's weight write follows its first factor read by 40 cycles (at most
+44). A stage in the lane or the crossbar would add one cycle to the first and
+four to the second; the schedule check on a candidate table with one more lane
+stage gives 8 and 43 cycles and needs a third register-file bank
+(``make schedule_candidate``).
+
+Completion. The sequencer launches a subcarrier every 16 cycles (II at
+LANES = 4). With R the clk edge at which issue_ready rises after a core reset,
+launches fall on the edges R + 15 + 16 t. A command taken at edge n into an
+idle sequencer launches its first subcarrier at the first launch edge
+e >= n + 2, and subcarrier s at e + 16 s. A subcarrier's R word is read in
+the cycle that starts at its launch edge, its Q words 15 cycles later, and its
+weights are written in the cycle that starts 40 cycles after the launch.
+cmpl_valid of a command whose last subcarrier launched at edge L is high in
+the cycle that starts at edge L + 41. A one-subcarrier command thus completes
+43 to 58 cycles after the edge that took it, and back-to-back 64-subcarrier
+tiles complete every 1,024 cycles. These cycles equal the metal revision's; at
+1.0 ns they are 20% shorter in time.
+
+What differs from the metal revision:
+
+- Nothing at the registers and ports: the register map, ID (revision 0x03),
+  the detector read timing, the pass-through's two stages, issue_ready, the
+  conflict rules and the resets are those of the metal revision.
+- The clocks and budgets above, and the completion time (not its cycle).
+- The layout: synthesised at 1.0 ns, the released outline taken as given
+  rather than sized from the netlist (46.50% utilisation at the floorplan), the
+  macros, pins and spare plan of the base, and each SRAM hung two tree levels
+  above its nearest leaf through a feed buffer on that level's net, so that the
+  register branch beside the factor SRAMs keeps the load that the tree was
+  balanced for.

@@ -13,6 +13,20 @@ minv,setup_slack_ns,0.036717
 minv,synth_cells,43968
 minv,timed_endpoints,34638
 minv,wire_length_um,996942
+minv_1ghz,bench_tile_cycles,1024
+minv_1ghz,cell_area_um2,7918.86
+minv_1ghz,core_area_um2,48704
+minv_1ghz,die_area_um2,50682.4
+minv_1ghz,excepted_endpoints,510
+minv_1ghz,exceptions,14
+minv_1ghz,hold_slack_ns,0.010355
+minv_1ghz,max_delays_ns,13.5
+minv_1ghz,period_ns,1
+minv_1ghz,power_mw,102.221
+minv_1ghz,setup_slack_ns,0.033417
+minv_1ghz,synth_cells,46261
+minv_1ghz,timed_endpoints,34650
+minv_1ghz,wire_length_um,1.0013e+06
 minv_eco1,bench_tile_cycles,1024
 minv_eco1,cell_area_um2,7655.84
 minv_eco1,core_area_um2,48704
