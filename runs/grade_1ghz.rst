@@ -211,6 +211,12 @@ pin moved by one site and on a turned macro.
 ``make handoff HANDOFF_REVISIONS=grade`` built the grade's views and read
 them back (integration notes, "1 GHz speed grade").
 
+The five worst setup paths of clk at SS in that run are logic-bound, at +33.4
+to +35.4 ps with about 1% of wire delay: the L2 product sum (from ``wterm1``),
+the reciprocal's ``mantissa1`` times the seed into ``product2``, and the L1
+multiply, each with 904 to 913 ps of data path (runs/worst_paths.rst, from
+``make worst-paths`` on that run).
+
 The record run's figures are in runs/signoff.csv under minv_1ghz. The grade
 has not yet run with ``--release``: that is for the whole five-level run of
 release 1.2.
