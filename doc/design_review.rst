@@ -77,7 +77,7 @@ exist yet.
      - The flag is set at core edge 0 by a reset seen at 0 and 1.25 ns. hclk rises at 0.6 ns, where the bridge raises a START request before its synchroniser holds the flag. If the flag cleared at 2.5 ns, when the core still sees the request low, the core would perform the request, and the bridge, seeing the flag from 3.1 ns, would answer ERROR to a start that ran.
      - high
      - The fix of DR-3: the flag stays set for eight clk cycles after the release and then until the core sees the request low. A request raised before the bridge can see the flag reaches the core within that time, with one clk cycle to spare when both synchronisers take an extra cycle (interface, Resets).
-     - Bench run ``flag_race``: the case as stated (ERROR, no tile), then hclk at 50 phases over its period against core resets around the address phase and the response (354 trials, none with an ERROR that took effect). It also passed on the first base revision. ``make sync_late`` (in CI) replays flag_race with a synchroniser model that takes a change less than 100 ps before a destination edge one edge late. It passes on the RTL and on a copy that releases the flag one cycle earlier, which is the spare cycle. A model that takes every change one edge late, even one that was stable for a whole period, fails 1 of 354 trials at coincident edges. A flop can't settle late on such a change, so that model is not the check (testbench, Late synchronisers). With +flag_race_short, flag_race also sweeps the shortest core reset over 100 hclk phases 25 ps apart (600 trials, none with an ERROR that took effect on the RTL). ``make flag_race_short`` runs it in CI, and ``make flag_race_short_bad`` shows it failing on a flag hold limit of 4, which the plain sweep passes (testbench, Shortest core reset).
+     - Bench run ``flag_race``: the case as stated (ERROR, no tile), then hclk at 50 phases over its period against core resets around the address phase and the response (354 trials, none with an ERROR that took effect). It also passed on the first base revision. ``make sync_late`` (in CI) replays flag_race with a synchroniser model that takes a change less than 100 ps before a destination edge one edge late. It passes on the RTL and on a copy that releases the flag one cycle earlier, which is the spare cycle. A model that takes every change one edge late, even one that was stable for a whole period, fails 1 of 354 trials at coincident edges. A flop can't settle late on such a change, so that model is not the check (testbench, Late synchronisers). With +flag_race_short, flag_race also sweeps the shortest core reset over 100 hclk phases 25 ps apart (600 trials, none with an ERROR that took effect on the RTL). ``make flag_race_short`` runs it in CI, and ``make flag_race_short_bad`` shows it failing on a flag hold limit of 4, which the plain sweep passes (testbench, Shortest core reset). At the 1 GHz grade's clocks (clk 1.0 ns, hclk 2.5 ns) the locked flag_race plans its hclk edges wrongly and is run at hclk 2.0 ns, and the grade's bench replays the race at 2.5 ns in reset_sweep (375 trials, none with an ERROR that took effect); it fails on a flag hold limit of 5 and passes on 6, against 7 in the RTL, so the hold keeps one cycle of margin there instead of two (testbench, 1 GHz speed grade).
    * - DR-13
      - rst_n falls a few tens of picoseconds before a clk edge. A reset synchroniser cleared at once passes the change to the synchronous resets of 161 core registers and 11 fabric registers within their setup and hold windows, so some take the reset at this edge and some at the next, and issue_ready, cmpl_valid or ahb_hreadyout can go metastable while a neighbour samples them. Static timing does not see it, because the path starts at an asynchronous clear, and a zero-delay simulation shows a clean reset.
      - high
