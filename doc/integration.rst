@@ -301,15 +301,17 @@ builds its view from its layout and compares it with that page). Its
 registers, ID (revision 0x03) and the cycles of its ports are those of the
 metal revision; only the clock, and so the time of each cycle, differ
 (MINV slot interface, section "1 GHz speed grade"). Its views are in
-``build/handoff/grade/``, built and read back like the others.
+``build/handoff/grade/``, built and read back like the others, with its
+pin-order view (pin_order.rst and .csv), which ``make handoff`` copies there
+once it equals the released one but for its source line.
 
 The core-clock port budgets keep the release's share of the period: issue
 inputs 552 ps, issue_ready and completion outputs 448 ps, QR write and
 detector address inputs 400 ps, detector data outputs 448 ps, the
 pass-through and the other functional ports 500 ps; the AHB-Lite ports and
 irq keep 1.25 ns on hclk at 2.5 ns. ``make handoff HANDOFF_REVISIONS=grade``
-on the grade's layout of commit 74bce63 read its views back with these worst
-setup slacks against the budgets:
+on the grade's signed-off layout (commit 10f7df2) read its views back with
+these worst setup slacks against the budgets:
 
 .. list-table:: Worst setup slack against the grade's port budgets, hand-off views of the grade (``make handoff``)
    :header-rows: 1
@@ -319,16 +321,16 @@ setup slacks against the budgets:
      - clk tree span in the model (ns)
      - hclk tree span in the model (ns)
    * - SS
-     - +0.083
+     - +0.070
      - 0.200 to 0.260
-     - 0.083 to 0.089
+     - 0.082 to 0.089
    * - TT
-     - +0.190
-     - 0.152 to 0.194
+     - +0.179
+     - 0.153 to 0.195
      - 0.064 to 0.069
    * - FF
-     - +0.249
-     - 0.125 to 0.158
+     - +0.236
+     - 0.126 to 0.159
      - 0.054 to 0.058
 
 The grade's SRAMs hang two tree levels above their nearest leaf through a

@@ -179,3 +179,10 @@ doc/images/grade_1ghz.png: $(GRADE_DIR)/pnr/final.def flow/routed_picture.tcl fl
 
 grade-hold-report: $(GRADE_DIR)/rtl/patched
 	$(GRADE_FLOW) hold_report
+
+# The grade's pin-order view in its hand-off folder, once it equals the released one
+.PHONY: grade-handoff-pin-order
+
+grade-handoff-pin-order: grade-pin-order
+	@mkdir -p $(HANDOFF_DIR)/grade
+	cp $(GRADE_PIN_ORDER_DIR)/pin_order.rst $(GRADE_PIN_ORDER_DIR)/pin_order.csv $(HANDOFF_DIR)/grade/

@@ -21,7 +21,8 @@ HANDOFF_CHECK = $(PYTHON) scripts/check_views.py check --corners $(HANDOFF_CORNE
 
 .PHONY: handoff handoff_bad pin_order pin_order_update
 
-handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)/$(revision)/readback.txt)
+handoff: $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_DIR)/$(revision)/readback.txt) \
+  $(if $(filter grade,$(HANDOFF_REVISIONS)),grade-handoff-pin-order)
 
 # Run one session of the layout tool for a revision: $(call handoff_session,REVISION,SCRIPT,LOG,SETTINGS)
 define handoff_session
