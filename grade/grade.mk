@@ -134,6 +134,7 @@ grade-checks: $(GRADE_DIR)/rtl/patched $(GRADE_DIR)/pnr/final.def
 # Whole sign-off of the grade: layout to GDS, proof, sign-off command and own checks
 signoff-grade:
 	$(MAKE) --no-print-directory grade-gds
+	$(MAKE) --no-print-directory grade-tb $(GRADE_VECTORS) $(GRADE_SATURATION_CASES)
 	$(MAKE) --no-print-directory grade-equivalence
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/minv_1ghz
 	$(MAKE) --no-print-directory grade-checks
