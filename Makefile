@@ -65,13 +65,15 @@ equivalence-flow: build/pnr/scan_stitch.v
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=build/pnr/scan_stitch.v EQ_NAME=flow EQ_IGNORED_CELLS=$(TAP_CELLS)
 
 # Whole sign-off of the base, the three ECOs and the 1 GHz speed grade: every
-# stage to GDS, the sign-off command and the project's own checks at each level
+# stage to GDS, the sign-off command and the project's own checks at each level,
+# then each level's final DEF and netlist held to the released digests
 signoff:
 	$(MAKE) --no-print-directory signoff-base
 	$(MAKE) --no-print-directory signoff-eco1
 	$(MAKE) --no-print-directory signoff-eco2
 	$(MAKE) --no-print-directory signoff-eco3
 	$(MAKE) --no-print-directory signoff-grade
+	$(MAKE) --no-print-directory layout-digests-check layout-digests-check-bad
 
 signoff-base:
 	$(MAKE) --no-print-directory gds

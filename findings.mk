@@ -1,6 +1,6 @@
 # Findings on the sign-off runs
 
-.PHONY: drc-seeds drc-seeds-bad worst-paths worst-paths-bad
+.PHONY: drc-seeds drc-seeds-bad worst-paths worst-paths-bad layout-digests layout-digests-check layout-digests-check-bad
 
 # DRC on further draws of windows
 DRC_SEEDS_CONFIG ?= $(CONFIG)
@@ -84,3 +84,31 @@ worst-paths-bad:
 	  ! ls $(WORST_PATHS_BAD_DIR)/requests_*.tcl > /dev/null 2>&1 && \
 	  echo "worst-paths-bad: the generator stops on the cut report" || \
 	  { echo "worst-paths-bad: the generator did not stop as it should"; exit 1; }
+
+# Digests of each level's final DEF and netlist, so that a later release run
+# can show that it rebuilt the released layouts byte for byte
+LAYOUT_DIGESTS_RECORD ?= runs/layout_digests.txt
+LAYOUT_DIGESTS_LEVELS ?= minv=$(PNR_DIR) minv_eco1=build/eco1 minv_eco2=build/eco2 minv_eco3=build/eco3 \
+  minv_1ghz=build/grade/pnr
+LAYOUT_DIGESTS_RUN ?= $(error give LAYOUT_DIGESTS_RUN, the run and its commit as the record names them)
+
+layout-digests:
+	$(PYTHON) scripts/layout_digests.py write $(LAYOUT_DIGESTS_LEVELS) --record $(LAYOUT_DIGESTS_RECORD) \
+	  --run "$(LAYOUT_DIGESTS_RUN)"
+
+layout-digests-check:
+	$(PYTHON) scripts/layout_digests.py check $(LAYOUT_DIGESTS_LEVELS) --record $(LAYOUT_DIGESTS_RECORD)
+
+# The check must fail on a record with one digest changed
+LAYOUT_DIGESTS_BAD_DIR := build/layout_digests_bad
+
+layout-digests-check-bad:
+	@rm -rf $(LAYOUT_DIGESTS_BAD_DIR) && mkdir -p $(LAYOUT_DIGESTS_BAD_DIR)
+	@awk '!/^#/ && !done { $$3 = (substr($$3, 1, 1) == "0" ? "1" : "0") substr($$3, 2); done = 1 } { print }' \
+	  $(LAYOUT_DIGESTS_RECORD) > $(LAYOUT_DIGESTS_BAD_DIR)/record.txt
+	@$(PYTHON) scripts/layout_digests.py check $(LAYOUT_DIGESTS_LEVELS) --record $(LAYOUT_DIGESTS_BAD_DIR)/record.txt \
+	  > $(LAYOUT_DIGESTS_BAD_DIR)/check.log 2>&1; \
+	  status=$$?; cat $(LAYOUT_DIGESTS_BAD_DIR)/check.log; \
+	  test $$status = 1 && grep -q '^layout digests: FAIL, 1 of ' $(LAYOUT_DIGESTS_BAD_DIR)/check.log && \
+	  echo "layout-digests-check-bad: the check fails on a record with one changed digest" || \
+	  { echo "layout-digests-check-bad: the check did not fail as it should"; exit 1; }
