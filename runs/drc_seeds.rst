@@ -293,3 +293,116 @@ cross windows that were not all drawn. The router's own check and the rule
 check of the whole block after ECO 3 found no marker, but those apply the
 technology LEF's rules, not the kit's deck. So neither for the base nor for
 the metal revision is it known that the kit's deck passes on the whole die.
+
+1 GHz speed grade
+-----------------
+
+The grade's draws ran on the layout of ``make grade-gds`` at commit b8f534a
+in a development build (build/grade/pnr/final.gds, SHA-256 cb3a9eb8...). The
+ninth whole run (runs/signoff.rst) built the same DEF byte for byte
+(SHA-256 in runs/layout_digests.txt); its GDS differs from this one only in
+the date fields of the headers. The runs were::
+
+    signoff run signoff/minv_1ghz.toml --only drc --seed N -j 2 --out build/drc_seeds/minv_1ghz/seedN
+
+for N = 0 to 5, in two chains side by side (seeds 1, 3, 5 and seeds 2, 4, 0)
+with 2 threads each, as the cores were shared with the ninth whole run. Seed
+0 drew the same 105 windows, in the same order, as the drc check of the
+ninth run's sign-off of the grade (scripts/drc_seeds.py on that run's
+folder), with the same 49,123 stock markers, so it stands for the whole
+run's draw on this GDS. The loop was a script of its own, not ``make
+drc-seeds``. The summary comes from scripts/drc_seeds.py on the six seed
+folders, all on the same GDS.
+
+.. list-table:: drc check on the 1 GHz speed grade, one row a run
+   :header-rows: 1
+
+   * - run
+     - seed
+     - time
+     - judged markers
+     - stock markers
+     - windows drawn in an earlier run
+     - new windows
+     - distinct windows so far
+   * - sign-off draw
+     - 0
+     - 2,341 s
+     - 0
+     - 49,123
+     - 0
+     - 105
+     - 105
+   * - seed 1
+     - 1
+     - 2,213 s
+     - 0
+     - 50,629
+     - 50
+     - 55
+     - 160
+   * - seed 2
+     - 2
+     - 2,131 s
+     - 0
+     - 48,891
+     - 54
+     - 51
+     - 211
+   * - seed 3
+     - 3
+     - 2,251 s
+     - 0
+     - 49,305
+     - 75
+     - 30
+     - 241
+   * - seed 4
+     - 4
+     - 2,280 s
+     - 0
+     - 49,115
+     - 77
+     - 28
+     - 269
+   * - seed 5
+     - 5
+     - 2,367 s
+     - 0
+     - 51,493
+     - 86
+     - 19
+     - 288
+
+Every run passed (3 of 3 items) with no judged marker. Together the six
+draws judged 288 of the 522 windows, and 234 windows have never been drawn on
+the grade: 65 in the outer ring, 47 wholly over an SRAM and 122 in the core
+among the cells. The grade's seed 0 shares 89 of its 105 windows with the base's
+sign-off draw, and the grade's and the base's unions share 271 windows and
+together hold 301. Each further seed
+added fewer new windows (55, 51, 30, 28 and 19). As for the base and the
+metal revision, it is not known that the kit's deck passes on the whole die
+of the grade.
+
+The map gives, for each window, the number of the grade's runs that drew it
+(row 17 at the top, "." for a window that no run drew)::
+
+    17 ..1....31333111132..1.12.....
+    16 ....1.122311.3421.211232.....
+    15 .....2.12....3.1.1..212.1....
+    14 .1.113...2...111...111.22.1..
+    13 ...112111.2.1..1.1..1.111....
+    12 ...1221.311...11...1..11.....
+    11 1..332223121114.21211..521...
+    10 ....14225654535444252.353....
+     9 ...1413133..5456443121443....
+     8 ...132222323352444342312.41..
+     7 ...35642134.33463412333344...
+     6 ....3543352..12145334311531..
+     5 ..1211.135452..1244434.2.....
+     4 .....2....12..11.11312.111..1
+     3 .....1.31....11.111.2..1.....
+     2 ....3.2.111..2..1.12111..1..1
+     1 ....1111112..1.2..1111211...1
+     0 ........113.1..1....2........
+       01234567890123456789012345678

@@ -411,3 +411,50 @@ unchanged with 30 nets rerouted, and its disturbance goal (cells added plus
 moved, at most 0) measured 0. Its mutant draw caught 29 of 30 general and 18 of 20 control mutants (survivors 2, 94 and 96, traced as unreachable at LANES = 4 in tb/README.rst).
 runs/worst_paths.rst holds the worst paths of the base and of the metal
 revision from this run's timing reports.
+
+Ninth run: all five levels from an empty build, failed at the grade
+-------------------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=10`` ran on a clean checkout
+of commit b8f534a with an empty build/ (157 minutes; the layout steps keep
+their own 8 threads, the sign-off command took 10). The base, ECO 1, ECO 2
+and ECO 3 each built to GDS, proved equal to their RTL with every point
+decided (3,493; 3,493, 17,381, 17,381; 3,493, 17,385, 31,253; 3,493, 17,387,
+31,253), passed the whole sign-off with the release bars and passed every own
+check::
+
+    SIGNOFF PASS minv: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS minv_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS minv_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS minv_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The eighth run's files were not on the machine of this run, so its DEFs were
+compared with those that ``make`` at commit fd01809, the eighth run's and
+release 1.1's commit, built on a clean checkout there without the sign-off
+(``make gds`` and the ECO stages of each level's ``signoff-*`` recipe): the
+final DEFs and netlists of the base, ECO 1, ECO 2 and ECO 3 are byte for byte
+the same, and the GDS differ only in the date fields of the headers (1,016
+bytes for the base). The grade's DEF and netlist are byte for byte those of
+``make grade-gds`` at the same commit in the development build. The figures
+of the four released levels equal the eighth run's.
+
+The grade's level failed::
+
+    SIGNOFF FAIL minv_1ghz (not signed off): 20 passed; failed: design, bench, coverage, mutants,
+      gatesim, power, ir, goals, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Each failed check named the same cause: build/grade/tb/minv_tb.sv and the
+folder build/grade/cases did not exist. ``signoff-grade`` built the layout and
+proved it (3,493 points, none open) but not the grade's bench copy and cases,
+which the development build had made through the grade's bench targets, so
+the fault did not show there. Every layout check passed: setup +33.4 ps and
+hold +10.4 ps at the grade's worst corners, 0 DRC markers in 105 windows.
+Commit 0b85bb7 makes ``signoff-grade`` build the bench copy and the cases
+after the layout, as ``signoff-eco3`` does for ECO 3. On this run's build,
+with that fix, the grade's design and bench checks passed (``signoff run
+signoff/minv_1ghz.toml --only design,bench``: 14 and 16 items) and ``make
+grade-checks`` passed. The release was then run again from the start.
+
+runs/layout_digests.txt holds this run's digests of each level's final DEF
+and netlist (``make layout-digests``); ``make signoff`` now ends by holding
+its build to them (``make layout-digests-check``).
