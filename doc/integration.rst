@@ -22,7 +22,9 @@ routed layout (build/grade/pnr), with its own constraints
 handoff`` builds all four and stops with a message naming the missing file if
 a revision's layout has not been built yet. ``make handoff
 HANDOFF_REVISIONS="base eco"`` builds the first two alone. A whole run takes
-about three minutes for one revision.
+about three minutes for one revision; ``make -j 2 handoff`` built and read
+back all four in under four minutes on the build of the tenth whole sign-off
+run, each read-back PASS.
 
 .. list-table::
    :header-rows: 1
@@ -309,9 +311,10 @@ The core-clock port budgets keep the release's share of the period: issue
 inputs 552 ps, issue_ready and completion outputs 448 ps, QR write and
 detector address inputs 400 ps, detector data outputs 448 ps, the
 pass-through and the other functional ports 500 ps; the AHB-Lite ports and
-irq keep 1.25 ns on hclk at 2.5 ns. ``make handoff HANDOFF_REVISIONS=grade``
-on the grade's signed-off layout (commit 10f7df2) read its views back with
-these worst setup slacks against the budgets:
+irq keep 1.25 ns on hclk at 2.5 ns. ``make -j 2 handoff`` on the build of
+the tenth whole sign-off run (release 1.2, commit 932c258) read the grade's
+views back with these worst setup slacks against the budgets, the same as on
+its development build (commit 10f7df2):
 
 .. list-table:: Worst setup slack against the grade's port budgets, hand-off views of the grade (``make handoff``)
    :header-rows: 1

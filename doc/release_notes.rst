@@ -1,13 +1,15 @@
 Release notes
 =============
 
-Release 1.2 (in preparation)
-----------------------------
+Release 1.2
+-----------
 
-Release 1.2 is to add a fourth deliverable, the 1 GHz speed grade of the
-metal revision, to the three revisions of releases 1.0 and 1.1, which stay as
-released. It is not released yet: the whole run that builds and signs off all
-five levels with the release bars has not been made.
+Release 1.2 adds a fourth deliverable, the 1 GHz speed grade of the metal
+revision, to the three revisions of releases 1.0 and 1.1, which stay as
+released: their RTL, ECO patches, layout scripts and sign-off configurations
+are unchanged, and ``make signoff`` rebuilds their final DEFs and netlists
+byte for byte (runs/layout_digests.txt, equal to what ``make`` builds at the
+release 1.1 commit fd01809).
 
 .. list-table::
    :header-rows: 1
@@ -15,20 +17,28 @@ five levels with the release bars has not been made.
    * - deliverable
      - contents
      - layout
-     - sign-off so far
+     - sign-off
    * - 1 GHz speed grade
      - the metal revision's RTL, unchanged, for clk at 1.0 ns (hclk 2.5 ns), with the core port budgets at the
        release's share of the period; the same registers, ID (revision 0x03) and port cycles
      - ``make grade-gds`` (build/grade/pnr): synthesised at 1.0 ns, in the released outline, pins and macro
        places, with the spare plan of the base
-     - signoff/minv_1ghz.toml with ``--record`` on the development build of 10f7df2: SIGNOFF PASS with 28 checks;
-       the netlist proved equal to its RTL with every point decided; the release bars not yet run
+     - signoff/minv_1ghz.toml with ``--release`` in the tenth whole run, ``make signoff`` from an empty
+       build/ (932c258): SIGNOFF PASS; the netlist proved equal to its RTL with every point decided
 
 The grade replaces the 800 MHz block in the SoC floorplan with no change
 there. A neighbour sees it complete each command in the same clk cycle as the
 metal revision, which at 1.0 ns comes sooner (interface description, "1 GHz
 speed grade"). Its views are built by ``make handoff`` as the revision
 ``grade`` (integration notes, "1 GHz speed grade").
+
+Open in release 1.2: the locked bench's flag_race and ill_conditioned runs
+fail on their own hclk planning at hclk 2.5 ns and run at 2.0 ns on the grade
+(tb/pending); the core-reset flag hold has one cycle of margin at the grade's
+clock ratio; DRC is known for 288 of the grade's 522 windows; the figures
+through the SRAMs, power and IR drop are estimates. The items of release 1.1
+stay open for the released revisions (MINV slot, sections "Release 1.2"
+and "Release 1.1").
 
 Release 1.1
 -----------

@@ -217,6 +217,10 @@ the reciprocal's ``mantissa1`` times the seed into ``product2``, and the L1
 multiply, each with 904 to 913 ps of data path (runs/worst_paths.rst, from
 ``make worst-paths`` on that run).
 
-The record run's figures are in runs/signoff.csv under minv_1ghz. The grade
-has not yet run with ``--release``: that is for the whole five-level run of
-release 1.2.
+The record run's figures are in runs/signoff.csv under minv_1ghz. In the
+tenth whole run, ``make signoff SIGNOFF_FLAGS=--release`` from an empty
+build/ on a clean checkout of commit 932c258 (runs/signoff.rst), the grade
+passed the sign-off with the release bars (SIGNOFF PASS, 29 checks, the
+record check among them) with the figures above, its final DEF and netlist
+byte for byte the ninth run's (runs/layout_digests.txt), and its own checks
+passed.

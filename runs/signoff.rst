@@ -458,3 +458,89 @@ grade-checks`` passed. The release was then run again from the start.
 runs/layout_digests.txt holds this run's digests of each level's final DEF
 and netlist (``make layout-digests``); ``make signoff`` now ends by holding
 its build to them (``make layout-digests-check``).
+
+Tenth run: all five levels from an empty build, release 1.2
+-----------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=10`` ran on a clean checkout
+of commit 932c258 with an empty build/, on a machine laid anew since the
+ninth run (180 minutes; the layout steps keep their own 8 threads, the
+sign-off command took 10; a CI run shared the first 20 minutes). For each of
+the base, ECO 1, ECO 2, ECO 3 and the 1 GHz grade it built the layout to
+GDS, proved the netlist equal to its RTL with every point decided, ran the
+whole sign-off with the release bars on its configuration and the project's
+own checks on its layout::
+
+    SIGNOFF PASS minv: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS minv_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS minv_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS minv_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS minv_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Last, ``make layout-digests-check`` found all ten final DEFs and netlists
+byte for byte those of runs/layout_digests.txt (the ninth run's, whose four
+released layouts equal what ``make`` at commit fd01809, release 1.1, builds),
+and its bad input, a record with one changed digest, failed on that digest
+alone. So the base, ECO 1, ECO 2 and ECO 3 rebuild as released, and the
+grade as in the ninth run and its development build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - proofs (points, none open)
+     - sign-off (release bars)
+     - setup SS, TT, FF (ps)
+     - hold SS, TT, FF (ps)
+     - own checks
+   * - base
+     - 3,493
+     - PASS, 30 checks, 28 minutes
+     - +36.7, +244.7, +324.1
+     - +30.3, +17.0, +10.0
+     - scan shift of 16 chains, four-state RTL and netlist, reset assertion, check_targets (15 rows, L6
+       reserve 432.7 ps)
+   * - ECO 1
+     - 3,493, 17,381, 17,381
+     - PASS, 30 checks, 26 minutes
+     - +36.7, +245.6, +323.7
+     - +30.3, +17.0, +10.0
+     - the same, macros at their base places, change table
+   * - ECO 2
+     - 3,493, 17,385, 31,253
+     - PASS, 30 checks, 26 minutes
+     - +36.7, +244.5, +323.6
+     - +30.2, +16.9, +10.0
+     - the same with chain 13 at 459 cells
+   * - ECO 3
+     - 3,493, 17,387, 31,253
+     - PASS, 30 checks, 30 minutes
+     - +36.7, +244.5, +323.9
+     - +30.6, +16.9, +10.0
+     - the same with chain 13 at 460 cells, the layout's netlist equal to the rewired one, the metal-only table
+   * - 1 GHz grade
+     - 3,493
+     - PASS, 29 checks, 33 minutes
+     - +33.4, +172.1, +230.7
+     - +32.2, +17.5, +10.4
+     - scan shift of 16 chains, four-state RTL and netlist, reset assertion, check_targets (7 and 40 cycles,
+       SLVT 14.26%, 46.50% at the floorplan), the floorplan and scan check against the released pins and
+       macro places (18 checks), the pin-order view equal to the released one
+
+The minutes are those of each ``signoff run``, whose slowest check (sdc) set
+them. Each of the 73 figures that runs/signoff.csv holds equals this run's,
+and the setup and hold figures above equal the eighth run's for the four
+released levels and the grade's third run with ``--record``
+(runs/grade_1ghz.rst). IR drop is 1.32% on the released levels and 1.66%
+on the grade, clock skew 44.4 and 21.1 ps, port skew 34.5 and 10.7 ps on the
+metal revision and the grade, 0 judged DRC markers in 105 windows on each,
+and mutant draws of 29 of 30 general mutants on each level and 17, 17, 18, 18
+and 18 of 20 control mutants (survivors 2, 110, 94 and 96 on the base and
+ECO 1, 2, 94 and 96 on the others, traced as unreachable at LANES = 4 in
+tb/README.rst). The grade has one check fewer than the released levels: its
+configuration holds neither a frozen start, as the ECO levels do, nor rebuilt
+files, as the base does (its pin-order view is held by the project's own
+check).
+
+``make -j 2 handoff`` then built the views of all four revisions from this
+run's build and read them back (integration notes).
