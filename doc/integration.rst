@@ -27,8 +27,9 @@ the missing file if a revision's layout has not been built yet. ``make handoff
 HANDOFF_REVISIONS="base eco"`` builds the first two alone. A whole run takes
 about three minutes for one revision; ``make -j 2 handoff`` built and read
 back all four in under four minutes on the build of the tenth whole sign-off
-run, and all five in about five minutes on the build of the eleventh, beside a
-CI run, each read-back PASS.
+run, all five in about five minutes on the build of the eleventh, beside a
+CI run, and all five in 178 s on the build of the twelfth, each read-back
+PASS.
 
 .. list-table::
    :header-rows: 1
@@ -380,8 +381,8 @@ view built from the final DEF equals the committed one but for its source
 line. ``make handoff HANDOFF_REVISIONS=compact`` on the development build of
 commit 79ad569, whose layout passed the derivative's whole sign-off, read the
 views back with these worst setup slacks against the port budgets, and ``make
--j 2 handoff`` on the build of the eleventh whole run, whose DEF is the same
-byte for byte, gave the same:
+-j 2 handoff`` on the builds of the eleventh and twelfth whole runs, whose
+DEFs are the same byte for byte, gave the same:
 
 .. list-table:: Worst setup slack against the port budgets, hand-off views of the compact derivative (``make handoff``)
    :header-rows: 1

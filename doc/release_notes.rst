@@ -23,9 +23,9 @@ scripts changed only under settings that the released levels leave off.
      - ``make compact-gds`` (build/compact/pnr): die 244.944 x 154.710 um (37,895 um\ :sup:`2`), core at
        1.600, factor and weight SRAMs in columns, pins of its own on the released edges and layer pairs, the
        spare plan of the base
-     - signoff/minv_compact.toml with ``--release`` on the build of the eleventh whole run, ``make signoff``
-       from an empty build/ (c10aa4d), its level run again at bd83ab7: SIGNOFF PASS; the netlist proved
-       equal to its RTL with every point decided
+     - signoff/minv_compact.toml with ``--release`` in the twelfth whole run, ``make signoff`` from an empty
+       build/ at 0e042d9 with the five earlier levels: SIGNOFF PASS; the netlist proved equal to its RTL
+       with every point decided
 
 A neighbour of the cost-down SoC sees the metal revision's ports and cycles at
 new places along the same edges, given in the derivative's own pin-order view
@@ -33,16 +33,17 @@ new places along the same edges, given in the derivative's own pin-order view
 built by ``make handoff`` as the revision ``compact`` (integration notes,
 "Compact derivative").
 
-The eleventh whole run passed the five earlier levels with the release bars
-and stopped at the derivative's rebuilt check, as its pin-order view was
-written after its sign-off; with that order fixed (bd83ab7) the derivative's
-level passed on the same build, and all twelve final DEFs and netlists equal
-runs/layout_digests.txt.
+The twelfth whole run, ``make signoff SIGNOFF_FLAGS=--release`` from an
+empty build/ on a clean checkout of 0e042d9, passed all six levels with the
+release bars and every own check, and all twelve final DEFs and netlists
+equal runs/layout_digests.txt. The eleventh run, at c10aa4d, had stopped at
+the derivative's rebuilt check, as its pin-order view was written after its
+sign-off (fixed in bd83ab7).
 
-Open in release 1.3: one whole release run at one commit that passes all six
-levels; the figures through the SRAMs, power and IR drop are estimates; DRC
+Open in release 1.3: the figures through the SRAMs, power and IR drop are estimates; DRC
 is known for 208 of the derivative's 400 windows; the flow has no check of
-its own for the slew of the scan enable tree, which both modes hold constant.
+its own for the slew of the scan enable tree, which both modes hold constant;
+the sign-off's mutant draw differs from run to run at one layout.
 The items of releases 1.2 and 1.1 stay open for the levels they name (MINV
 slot, section "Release 1.3").
 

@@ -377,6 +377,17 @@ macros, taps and fill.
      - 0 in 80 windows
      - 7,761
      - signoff.rst
+   * - twelfth whole sign-off, make signoff --release, all six levels from an empty build/ (0e042d9)
+     - 4
+     - SIGNOFF PASS with the release bars at all six levels, every own check passed; all twelve final DEFs and
+       netlists equal to runs/layout_digests.txt
+     - 0 (+36.7; grade +33.4; compact +42.9)
+     - 0
+     - +10.0 ps at FF (grade +10.4, compact +9.5)
+     - 0
+     - 0 in 105 windows (compact 0 in 80)
+     - 7,623, 7,656, 7,660, 7,660, 7,919, 7,761
+     - signoff.rst
 
 Other records: sizing.rst (the lane count from the cell count),
 l6_reserve.rst (the L6 setup reserve of ECO 1), eco1_trial.rst (trials of

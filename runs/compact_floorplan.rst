@@ -270,7 +270,7 @@ own check passed: scan shift through 16 chains, the four-state check of the
 RTL and the netlist, the reset assertion check, check_targets (die
 37,895.3 um\ :sup:`2`, aspect 1.600, 62.11% at the floorplan and 64.45%
 routed, cell density 39.4% and 44.2% outside the halos, latencies 7 and 40
-cycles, SLVT 5.5%), the floorplan and scan check (21 items) and the
+cycles, SLVT 6.88%), the floorplan and scan check (21 items) and the
 pin-order view equal to the committed one.
 
 The worst setup paths stay logic-bound, as in the metal revision (runs, Worst

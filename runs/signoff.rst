@@ -632,7 +632,7 @@ bars in 16 minutes::
 
 Its own checks all passed: scan shift of 16 chains, four-state RTL and
 netlist, reset assertion, check_targets (20 rows: die 37,895.3 um\ :sup:`2`,
-aspect 1.600, latencies 7 and 40 cycles, SLVT 5.51%), the floorplan and scan
+aspect 1.600, latencies 7 and 40 cycles, SLVT 6.88%), the floorplan and scan
 check (21 items) and the pin-order view equal to the committed one. Then
 ``make layout-digests-check`` found all twelve files equal to
 runs/layout_digests.txt, and its bad input failed on the changed digest. The
@@ -641,3 +641,101 @@ and 111 in this draw). So every level passed the release bars on one build
 from an empty build/, but not in one ``make signoff`` at one commit: the
 derivative's level ran at bd83ab7, the others at c10aa4d, whose layout
 scripts and configurations are the same.
+
+Twelfth run: all six levels at one commit, release 1.3
+------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=14`` ran on a clean checkout
+of commit 0e042d9 with an empty build/ (7,224 s, 120 minutes, from 20:51; the
+layout steps keep their own 8 threads, the sign-off command took 14, and
+nothing else shared the cores). For each of the six levels it built the
+layout to GDS, proved the netlist equal to its RTL with every point decided,
+ran the whole sign-off with the release bars and the project's own checks,
+all passing, and then held the twelve final DEFs and netlists to
+runs/layout_digests.txt::
+
+    SIGNOFF PASS minv: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS minv_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS minv_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS minv_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS minv_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS minv_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+    layout digests: PASS, all 12 files equal runs/layout_digests.txt
+
+``make`` ended with exit status 0, and the digest check's bad input (one
+changed digest) failed as it should. So the base, ECO 1, ECO 2 and ECO 3
+rebuild as released in release 1.1, the grade as in release 1.2, and the
+derivative as in its development build and the eleventh run; all six levels
+pass at one commit in one ``make signoff`` from an empty build/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sign-off (release bars), sdc check's end
+     - setup SS, TT, FF (ps)
+     - hold SS, TT, FF (ps)
+     - IR drop, clock skew, port skew
+     - mutants: general, control (survivors)
+   * - base
+     - PASS, 30 checks, 926 s
+     - +36.7, +244.7, +324.1
+     - +30.3, +17.0, +10.0
+     - 1.32%, 44.5 ps, 34.6 ps
+     - 29 of 30, 18 of 20 (2, 94, 110)
+   * - ECO 1
+     - PASS, 30 checks, 969 s
+     - +36.7, +245.6, +323.7
+     - +30.3, +17.0, +10.0
+     - 1.32%, 44.4 ps, 34.6 ps
+     - 29 of 30, 18 of 20 (2, 94, 110)
+   * - ECO 2
+     - PASS, 30 checks, 974 s
+     - +36.7, +244.5, +323.6
+     - +30.2, +16.9, +10.0
+     - 1.32%, 44.4 ps, 34.5 ps
+     - 29 of 30, 18 of 20 (2, 94, 111)
+   * - ECO 3
+     - PASS, 30 checks, 980 s
+     - +36.7, +244.5, +323.9
+     - +30.6, +16.9, +10.0
+     - 1.32%, 44.4 ps, 34.5 ps
+     - 30 of 30, 18 of 20 (94, 111)
+   * - 1 GHz grade
+     - PASS, 29 checks, 1,016 s
+     - +33.4, +172.1, +230.7
+     - +32.2, +17.5, +10.4
+     - 1.66%, 21.1 ps, 10.7 ps
+     - 30 of 30, 18 of 20 (94, 111)
+   * - compact derivative
+     - PASS, 30 checks, 689 s
+     - +42.9, +238.7, +314.8
+     - +27.5, +17.5, +9.5
+     - 1.78%, 25.2 ps, 14.3 ps
+     - 30 of 30, 18 of 20 (94, 111)
+
+The figures are read from each level's report.json in the run's build. They
+equal the eleventh run's, as the layouts are byte for byte the same. The IR
+drops are estimates (typical-only SRAM model). Every level had 0 judged DRC
+markers (105 windows, 80 on the derivative). The derivative's own checks gave
+die 37,895.3 um\ :sup:`2` (244.944 x 154.710 um), aspect 1.600, utilisation
+62.11% at the floorplan and 64.45% routed, latencies 7 and 40 cycles, SLVT
+6.88% of the routed cells (3,753 of 54,571), 20 check_targets rows without
+failure.
+
+The mutant draws differ from the eleventh run's in what the command settles
+before simulation: it set aside 96 by its own rule at every level and proved
+2 equivalent to the design at ECO 3, the grade and the derivative, whose
+general draws then caught 30 of 30. Survivor 111 at ECO 2, ECO 3, the grade
+and the derivative is the site of the base's survivor 110 (bank 0, x12, lane
+3), traced through this run's mutated netlists; the testbench description
+gives the trace and why 2, 94 and 110 can't reach the pins at LANES = 4.
+
+``make -j 2 handoff`` then wrote the views of all five revisions from this
+build and read each back, PASS (178 s); the derivative's worst setup slacks
+against its port budgets were +0.112, +0.243 and +0.316 ns at SS, TT and FF,
+as in the eleventh run.
+
+The earlier records gave the derivative's SLVT share as 5.51%; the share in
+its released layout, in the bd83ab7 run of its level and in this run, is
+6.88% (3,753 of 54,571 cells), and the records now say so.
