@@ -197,6 +197,9 @@ synchronously. A recommended power-on sequence is:
    its clock after its reset falls.
 #. Release both, in either order. An AHB transfer that meets a core reset is
    answered with ERROR and has no effect.
+#. Start no AHB transfer before the fifth hclk edge after hresetn rises, or
+   the sixth where hresetn rises close to an edge. A transfer sampled while
+   the fabric domain is still in reset gets a zero-wait OKAY and has no effect.
 #. Issue the first command at the edge after issue_ready rises.
 
 The exact edges are given in the interface description (MINV slot interface,

@@ -108,7 +108,7 @@ registers.
      - clk
      - N
      - 560 ps
-     - the command's tag, held until the next pulse
+     - the command's tag
    * - cmpl_status
      - out
      - 2
@@ -178,7 +178,7 @@ registers.
      - clk
      - S
      - 560 ps
-     - read data, held until the next read
+     - read data
    * - vec_in_valid, vec_in_data
      - in
      - 1, 512
@@ -229,6 +229,9 @@ registers.
      - 3 ns in shift
      - chain outputs
 
+cmpl_tag and cmpl_status are held until the next pulse, and cleared to 0 by a
+core reset.
+
 Data layout
 -----------
 
@@ -255,7 +258,8 @@ Issue and completion
 --------------------
 
 A command is taken at a rising edge of clk where issue_valid and issue_ready
-are both high. The sequencer holds one running and two waiting commands.
+are both high. The sequencer holds one running and two waiting commands. The
+running command frees its entry at the launch of its last subcarrier.
 issue_ready is a register, so a command can be taken at the edge after the
 last one at which ready was computed. It is therefore high exactly while at
 least two of the three command entries are free, counting a command taken at
@@ -271,6 +275,17 @@ command without a gap, so back-to-back 64-subcarrier tiles complete every
 cycle after the command's last weight write, with cmpl_tag and cmpl_status.
 Every command taken at the issue port gets exactly one cmpl_valid.
 
+Subcarriers launch on a fixed grid of clk edges. With R the edge at which
+issue_ready rises after a core reset, launches fall on the edges
+R + II - 1 + II t (R + 15 + 16 t at LANES = 4). A command taken at edge n into
+an idle sequencer launches its first subcarrier at the first launch edge at or
+after n + 2. A subcarrier's R word is read in the cycle that starts at its
+launch edge. Its Q words are read, and its weights written, a fixed number of
+cycles after the launch, which the specification gives for each lane count
+(section "Schedule"), 15 and 40 cycles at LANES = 4. A one-subcarrier command
+taken into an idle sequencer at LANES = 4 therefore completes 43 to 58 cycles
+after the edge that took it.
+
 Factor and weight buffers
 -------------------------
 
@@ -284,13 +299,13 @@ The schedule does not stall.
 
 A detector read sampled at edge n has det_rd_valid high and det_rd_data valid
 in the cycle that starts at edge n+2, so the detector samples the data at edge
-n+3. The macro is read in the cycle that starts at edge n, and that is the cycle
-in which a weight write can meet the read. det_rd_data holds its value until
-the next read. Where a weight write and
-a detector read meet on one macro in one cycle, the write is performed, the
-detector gets unspecified data with det_rd_valid high, and
-STATUS.WEIGHT_CONFLICT is set. A weight write of a subcarrier takes one cycle,
-on both macros of the set.
+n+3. The macro is read in the cycle that starts at edge n, and that is the
+cycle in which a weight write can meet the read. det_rd_data holds its value
+until the next read, and may also change at the edge at which the core domain
+enters reset. Where a weight write and a detector read meet on one macro in one
+cycle, the write is performed, the detector gets unspecified data with
+det_rd_valid high, and STATUS.WEIGHT_CONFLICT is set. A weight write of a
+subcarrier takes one cycle, on both macros of the set.
 
 Pass-through
 ------------
@@ -304,11 +319,13 @@ AHB-Lite registers
 
 The bridge is an AHB-Lite slave with word registers at byte addresses 0x00 to
 0x10. A transfer is taken in the address phase where ahb_hsel, ahb_htrans[1]
-and ahb_hready are high. The data phase has wait states (ahb_hreadyout low)
-while the request crosses into the core domain and back, 11 hclk cycles for an
-access with both clocks at their nominal periods. A transfer whose ahb_hsize is not 2 (a word) gets an ERROR
-response and has no effect. An address from 0x14 to 0xFC reads as zero and
-ignores writes, with an OKAY response.
+and ahb_hready are high. The data phase has 10 or 11 wait states (ahb_hreadyout
+low), by the phase of the clocks, while the request crosses into the core
+domain and back. The core performs an access at one clk edge within its data
+phase. Which of those edges it is depends on the phase of the clocks and is not
+specified. A transfer whose ahb_hsize is not 2 (a word) gets an ERROR response
+and has no effect. An address from 0x14 to 0xFC reads as zero and ignores
+writes, with an OKAY response.
 
 .. list-table::
    :header-rows: 1
@@ -321,22 +338,22 @@ ignores writes, with an OKAY response.
    * - 0x00
      - CTRL
      - 0 START, 1 FACTOR_BANK, 2 WEIGHT_BANK, 13:8 COUNT, 19:16 TAG
-     - write; read gives bits 19:1 as last written and START as 0
+     - write; read gives bits 19:1 as last written and START as 0; bits 31:20 read 0
      - a write with START = 1 queues a command with these fields
    * - 0x04
      - STATUS
      - 0 BUSY, 1 FACTOR_CONFLICT, 2 WEIGHT_CONFLICT, 3 START_OVERRUN, 4 SATURATED, 5 reserved
-     - BUSY read only; bits 1 to 4 sticky, write one to clear; bit 5 reads 0
-     - BUSY: a command is running or waiting
+     - BUSY read only; bits 1 to 4 sticky, write one to clear; bits 31:5 read 0
+     - BUSY: a command is running or waiting, until the last weight write of the last command is done
    * - 0x08
      - IRQ_STATUS
      - 0 TILE_DONE
-     - sticky, write one to clear
-     - set when any command completes
+     - sticky, write one to clear; bits 31:1 read 0
+     - set when any command completes, at the clk edge that ends the cycle in which its cmpl_valid is high, or would be high for an AHB-started command
    * - 0x0C
      - IRQ_ENABLE
      - 0 TILE_DONE_EN, 1 reserved
-     - read and write; bit 1 reads 0
+     - read and write; bits 31:1 read 0
      - irq is IRQ_STATUS.TILE_DONE and TILE_DONE_EN
    * - 0x10
      - ID
@@ -357,8 +374,9 @@ one is queued first. Where a hardware event and a write of one to clear meet
 on a sticky bit in one cycle, the bit is set.
 
 irq is registered on hclk from the core interrupt level through a two-flop
-synchroniser, so it follows IRQ_STATUS and IRQ_ENABLE after two to three hclk
-cycles.
+synchroniser. The core interrupt level is itself a register, clocked at the
+clk edge after a change of its terms, so irq follows IRQ_STATUS and IRQ_ENABLE
+after one clk cycle and two to three hclk cycles.
 
 ECO revision
 ~~~~~~~~~~~~
@@ -380,12 +398,12 @@ holds for the ECO revision apart from these bits:
    * - 0x04
      - STATUS
      - 5 ILL_CONDITIONED
-     - sticky, write one to clear
+     - sticky, write one to clear; bits 31:6 read 0
      - a diagonal entry of R with bits 15:10 all zero has entered the reciprocal unit
    * - 0x0C
      - IRQ_ENABLE
      - 1 ILL_CONDITIONED_EN
-     - read and write
+     - read and write; bits 31:2 read 0
      - irq also follows STATUS.ILL_CONDITIONED
    * - 0x10
      - ID
@@ -416,8 +434,8 @@ The core interrupt level of the ECO revision is::
     (TILE_DONE and TILE_DONE_EN) or (ILL_CONDITIONED and ILL_CONDITIONED_EN)
 
 It reaches irq through the same register and synchroniser as in the base, so
-irq follows ILL_CONDITIONED and ILL_CONDITIONED_EN after two to three hclk
-cycles as well.
+irq follows ILL_CONDITIONED and ILL_CONDITIONED_EN after one clk cycle and two
+to three hclk cycles as well.
 
 A core reset clears ILL_CONDITIONED and ILL_CONDITIONED_EN, like every
 register of minv_regs. A fabric reset alone leaves both bits as they are. irq
@@ -464,10 +482,10 @@ The core interrupt level of the metal revision is::
 The level is registered in the core domain at the clk edge after the change
 of any of its terms, and reaches irq through the same synchroniser as in the
 base. irq therefore follows a saturation, a write of IRQ_ENABLE and a clear of
-STATUS.SATURATED after two to three hclk cycles, counted from the edge at
-which the register or flag changes. A write to IRQ_ENABLE takes effect in the
-core domain when its response is sent, so irq has followed it at most three
-hclk cycles after the OKAY response.
+STATUS.SATURATED after one clk cycle and two to three hclk cycles, counted
+from the edge at which the register or flag changes. A write to IRQ_ENABLE
+takes effect in the core domain when its response is sent, so irq has followed
+it at most three hclk cycles after the OKAY response.
 
 .. list-table::
    :header-rows: 1
@@ -513,9 +531,12 @@ low, QR writes are ignored, det_rd_valid and vec_out_valid are low, detector
 reads and pass-through beats are dropped, and an AHB transfer gets an ERROR
 response. A core reset clears the queue and every tile in flight (no
 cmpl_valid follows for them), and all registers of minv_regs. The SRAM contents
-are kept. A transfer sampled at the first edge after the release is accepted.
-On the issue port, issue_ready rises at that edge, so the first command is
-taken at the edge after it.
+are kept. issue_ready is still high in the cycle before the edge at which the
+core domain enters reset, so a command presented at that edge completes the
+handshake, but it is cleared with the queue and gets no cmpl_valid. A transfer
+sampled at the first edge after the release is accepted. On the issue port,
+issue_ready rises at that edge, so the first command is taken at the edge after
+it.
 
 The bridge learns of a core reset from a core-domain flag that reset sets. The
 flag stays set for eight clk cycles after the release, and after that until the
@@ -532,31 +553,28 @@ within three hclk cycles before the OKAY response, or later, can clear that
 effect again, as it clears all core state.
 
 A fabric reset alone leaves tiles running and the registers of minv_regs
-intact. From the first hclk edge of the fabric domain's reset on, ahb_hreadyout is high,
-ahb_hresp low and irq low. A register access that had already crossed into the
-core domain is completed there and its response is dropped. After the release
-the bridge waits, with ahb_hreadyout low on a new transfer, until the handshake
-is idle again and for seven more hclk cycles, so that an acknowledgement still
-on its way is not taken for the new request.
+intact. From the first hclk edge of the fabric domain's reset on,
+ahb_hreadyout is high, ahb_hresp low and irq low. A transfer sampled while the
+fabric domain is in reset therefore gets a zero-wait OKAY and has no effect.
+Start no AHB transfer before the fifth hclk edge after hresetn rises, or the
+sixth where hresetn rises close to an edge. A register access that had already
+crossed into the core domain is completed there and its response is dropped.
+After the release the bridge waits, with ahb_hreadyout low on a new transfer,
+until the handshake is idle again and for seven more hclk cycles, so that an
+acknowledgement still on its way is not taken for the new request.
 
 1 GHz speed grade
 -----------------
 
-The 1 GHz speed grade is the metal revision at clk 1.0 ns, with hclk at
-2.5 ns as before. Its ports, pins, register map, ID (revision 0x03), detector
-read timing, pass-through, issue_ready rules, conflict rules and resets are
-those of the metal revision, counted in clk cycles. What a neighbour sees
-differently is the time of completion alone: the command completes in the
-same clk cycle as in the metal revision, which at 1.0 ns comes 20% sooner.
-The cycle is stated here for both. With R the clk edge at which issue_ready
-rises after a core reset, subcarriers launch on the edges R + 15 + 16 t at
-LANES = 4. A command taken at edge n into an idle sequencer launches its first
-subcarrier at the first such edge at or after n + 2 and the others every 16
-cycles, and its cmpl_valid is high in the cycle that starts 41 cycles after the
-launch of its last subcarrier: 43 to 58 cycles after the edge that took a
-one-subcarrier command, and every 1,024 cycles for back-to-back 64-subcarrier
-tiles. The core-clock port budgets keep the release's share of the period
-(specification, 1 GHz speed grade).
+The 1 GHz speed grade is the metal revision at clk 1.0 ns, with hclk at 2.5 ns
+as before. Its ports, pins, register map, ID (revision 0x03), detector read
+timing, pass-through, issue_ready rules, conflict rules and resets are those of
+the metal revision, counted in clk cycles. What a neighbour sees differently is
+the time of completion alone. A command completes in the same clk cycle as in
+the metal revision (section "Issue and completion"), which at 1.0 ns comes 20%
+sooner, and back-to-back 64-subcarrier tiles complete every 1,024 cycles. The
+core-clock port budgets keep the release's share of the period (specification,
+1 GHz speed grade).
 
 Compact derivative
 ------------------
